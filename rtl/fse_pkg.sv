@@ -89,6 +89,7 @@ package fse_pkg;
   localparam int CMD_INDEX_LO = 0;
   localparam int CMD_TABLE_LO = 16;
   localparam int CMD_WRITE = 31;
+  localparam int CMD_TABLE_W = 4;
 
   // table codes
   localparam logic [3:0] TABLE_ROOT = 4'd0;
@@ -103,6 +104,8 @@ package fse_pkg;
   localparam int CTRL_ENABLE = 0;
   localparam int CTRL_SHIFT_LO = 4;
   localparam logic [31:0] CTRL_RESET = 32'h0000_0020;
+  localparam int CTRL_SHIFT_W = 4;
+  localparam int CTRL_SHIFT_MIN = 2;
 
   // counter word
   localparam int COUNT_BYTES_W = 36;
@@ -120,5 +123,10 @@ package fse_pkg;
   localparam logic [15:0] ADDR_WINDOW0 = 16'h0000;
   localparam logic [15:0] ADDR_COMMAND = 16'h0008;
   localparam logic [15:0] ADDR_STATUS = 16'h0009;
+  localparam int WINDOW_WORDS = 8;
+
+  // register-side status
+  localparam int STATUS_ABORTED = 0;
+  localparam int STATUS_CORE_RESET = 1;
 
 endpackage
