@@ -1,0 +1,210 @@
+Numazu-FSE Integration Notes
+============================
+
+Numazu-FSE is one hardened slice of the flow-specification engine, and the
+chip carries eight of them, one for each 6x100GbE port group. Each slice takes
+keys from its parser on the west edge, sends results toward queueing on the
+east edge, and has its register port, scan, clocks and resets on the south
+edge. The port-by-port behaviour is specified in the Numazu-FSE Interface, and
+the design in the Numazu-FSE Specification.
+
+Slices and bumps
+----------------
+
+Each slice is a rectangle 1.6 times as wide as it is tall, planned at about
+230 x 144 um and fixed at RTL freeze. The chip's bump array has a 50 um pitch
+with VDD and VSS alternating, and it feeds M9. The outline is not a multiple
+of the array's repeat, so each slice sees the bumps at its own offset. The
+slice's M8 and M9 mesh is uniform and does not depend on where the bumps fall.
+
+Static drop is signed off at two bump maps:
+
+* nominal, with a bump 25 um from the slice's lower-left corner in x and y
+* shifted by half a pitch (25 um) in x and y from the nominal map
+
+For example, with eight slices abutted in one row at the planned width and
+slice 0 at the nominal map, the first bump column lies at these distances
+from each slice's west edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Slice
+     - West edge (um)
+     - First bump column (um)
+   * - 0
+     - 0
+     - 25
+   * - 1
+     - 230
+     - 45
+   * - 2
+     - 460
+     - 15
+   * - 3
+     - 690
+     - 35
+   * - 4
+     - 920
+     - 5
+   * - 5
+     - 1,150
+     - 25
+   * - 6
+     - 1,380
+     - 45
+   * - 7
+     - 1,610
+     - 15
+
+The two signed-off maps put the first column at 25 um and at 0 um. Other
+offsets have not been run. The drop on a uniform mesh should change little
+with the offset, and the block's power and drop checks can be rerun with a
+slice's own map, moving only the sources, to confirm it. The slice's drop limit is
+the specification's, 3% of 0.7 V per rail at 1.25 times the power-virus power.
+The chip's own drop above M9 adds to it, so the chip's budget must leave that
+share to the slice.
+
+Ports
+-----
+
+Budgets count from the mean clock arrival at the slice's port registers, and
+the minimum delay is 0 everywhere. The slice's clock insertion delay is in its
+Liberty model, and the top's clock should arrive balanced to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 14 13 13
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - key ingress
+     - ``key_valid``, ``key_data``, ``key_handle``, ``key_ready``
+     - ``clk_core``
+     - 380 ps
+     - 425 ps
+   * - result
+     - ``res_valid``, ``res_data``
+     - ``clk_core``
+     -
+     - 425 ps
+   * - register port
+     - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
+       ``reg_rdata``
+     - ``clk_reg``
+     - 2.0 ns
+     - 2.0 ns
+   * - scan, shift mode
+     - ``scan_in``, ``scan_out``
+     - shift clocks
+     - 4.0 ns
+     - 4.0 ns
+
+Every input is timed with a ``BUFx4_ASAP7_75t_R`` driver and every output with
+a 10 fF load. ``scan_en`` is static, low in functional mode and high through a
+shift. ``rst_core_n`` and ``rst_reg_n`` are asynchronous. Every port is
+registered inside the slice with no logic in front of the flop, and
+``key_ready`` does not depend on ``key_valid``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Clock
+     - Period
+     - Notes
+   * - ``clk_core``
+     - 943 ps
+     - core clock
+   * - ``clk_reg``
+     - 4.0 ns
+     - asynchronous to ``clk_core``, with any phase and frequency offset
+   * - shift
+     - 10 ns
+     - both clock ports driven by the tester, in phase
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps on every clock. The slice
+generates no clock of its own, and every crossing between ``clk_core`` and
+``clk_reg`` is inside it.
+
+Resets
+------
+
+Both resets are active low and asynchronous, and both clocks must run through
+either of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Minimum length
+   * - ``rst_core_n``
+     - 33 ``clk_core`` cycles and 4 ``clk_reg`` cycles
+   * - ``rst_reg_n``
+     - 9 ``clk_reg`` cycles
+
+At power-up, both resets are asserted with both clocks running and held for
+their minimum lengths. They may be released in either order, and either can
+also be asserted alone at any time. After release, software waits until
+STATUS[1] reads 0 before its first command, since a command written while the
+core is in reset is aborted. A core reset leaves lookup disabled, so keys are
+accepted and returned as misses until software writes the control register
+with lookup enable set. Keys in flight at a core reset are dropped with no
+result.
+
+Register port
+-------------
+
+* The master holds ``reg_req`` high, with ``reg_we``, ``reg_addr`` and
+  ``reg_wdata`` stable, until ``reg_ack``, and drops ``reg_req`` in the cycle
+  after ``reg_ack``.
+* The master drops ``reg_req`` while ``rst_reg_n`` is low. After that reset
+  the port takes a request only once it has sampled ``reg_req`` low.
+* Only one request is outstanding at a time. A COMMAND write is acknowledged
+  when the command has run in the core, after its clock crossing and one pass
+  of the pipeline.
+* Each command takes one pipeline slot and holds ``key_ready`` low for one
+  ``clk_core`` cycle.
+
+Routing layers
+--------------
+
+Signals inside the slice route on M1 to M7. One M7 track in three is reserved
+for the chip's buses that cross the slice, over the whole die, and the slice
+puts none of its own wiring on those tracks. M8 and M9 carry only the slice's
+power mesh, and the top routes no signal on them over the slice.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - View
+     - Contents
+   * - GDS
+     - final layout of the slice
+   * - LEF
+     - abstract with pins, the reserved M7 tracks left free, and the M8 and
+       M9 supply shapes
+   * - Liberty
+     - timing model at the slow and fast corners, functional mode
+   * - netlist
+     - final scan-inserted Verilog netlist
+   * - SPEF
+     - parasitics extracted from the final layout
+   * - SDC
+     - constraints for the functional and shift modes
+
+The list is what the Makefile builds. The SRAMs are the kit's abstract
+macros, so their cells in the GDS carry no real layout, and their timing (one
+typical view, derated by 10%) and power figures are estimates.

@@ -1,0 +1,641 @@
+Numazu-FSE Specification
+========================
+
+Numazu-FSE is the flow-specification rule enforcement engine for one
+6x100GbE port group of a DDoS mitigation router. The chip carries eight
+slices, for 4.8 Tb/s in all. The control plane compiles BGP flow-specification
+rules into a range-expanded decision tree and a precedence-ordered rule table.
+The block walks the tree for every packet header key, verifies up to two
+candidate rules, enforces the winner's action, and updates the winner's
+counter and policer. It is built in ASAP7 at 1.06 GHz (SS, 0.63 V, 100 C) as
+one flat level, ``numazu_fse``, of about 48,000 cells and 13 SRAMs.
+
+Function and data flow
+----------------------
+
+A 352-bit key and a 16-bit handle arrive from the parser on a valid/ready link
+at the west edge, one per core cycle. The root node, held in flops, selects a
+node of tree level 1, and each level selects a node of the next, each level in
+its own 256x64 SRAM. An internal node cuts on a window of up to four key bits
+(up to 16 ways). A leaf names up to two candidate rules, one in each of two
+banks, and an internal node at the last level cuts straight into both banks.
+The verifier reads both rule words, evaluates eight terms of each on two
+lanes, and takes the matching rule with the lower precedence number. The
+winner's packet and byte counter and its token-bucket policer are updated by
+read-modify-write, and a 52-bit result leaves at the east edge a fixed number
+of cycles after the key was accepted, with no backpressure.
+
+The block takes one key per cycle, 1.06 G lookups/s, above the 893 Mpps of six
+100GbE ports at minimum packet size. Software reaches the tables through a
+register port on its own clock, with commands that take one pipeline slot
+each. Every format, command and ordering rule is given in the Numazu-FSE
+Interface.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 18 38
+
+   * - Clock
+     - Port
+     - Period
+     - Relation
+   * - core
+     - ``clk_core``
+     - 943 ps
+     - main clock, 1.0604 GHz
+   * - register
+     - ``clk_reg``
+     - 4.0 ns
+     - asynchronous to ``clk_core``
+   * - shift
+     - ``clk_core`` and ``clk_reg``
+     - 10 ns
+     - shift mode only, both from the tester and in phase
+
+The modes are functional (``func``) and scan shift (``shift``), each with its
+own constraint set. Setup uncertainty is 30 ps and hold uncertainty 8 ps on
+every clock in both modes, with a 5% derate on cells and nets and 10% on the
+SRAM macros, whose Liberty has only a typical view. Timing is closed at SS, TT
+and FF, and hold is met at SS and FF. The two domains meet only in the command
+crossing and the reset-state crossings, through two-flop synchronizers and
+data held stable by the handshake.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_reg_n`` are active low and asynchronous at the port.
+Each goes through a two-flop synchronizer in its own domain, and a third flop
+after it is the domain's internal synchronous reset. No flop has an
+asynchronous reset, because no ASAP7 scan flop has one. The internal reset
+clears control state only: valid bits, handshake and state-machine state,
+sticky status, the policer idle flags, the cycle counter and the control
+register (lookup disabled, k = 2). SRAM contents, the root, the staging window
+and datapath registers keep their values. Each domain's internal reset reaches
+the other domain through its own two-flop synchronizer, so each side refuses
+transfers while the other is in reset.
+
+``key_ready`` and the register port's refusal of requests are taken from the
+second synchronizer stage, never the first, so a metastable first stage cannot
+accept a transfer that the internal reset then clears. ``key_ready`` falls at
+the edge at which the core's internal reset asserts, and keys and a command in
+the pipeline then are dropped without a result. A command pending across a
+core reset ends with ``reg_ack`` and the sticky command-aborted bit, which says
+that it may or may not have run. The master drops ``reg_req`` during
+``rst_reg_n``, and the port takes no request until it has sampled ``reg_req``
+low during or after that reset, so a held command never runs twice. The effect
+of each reset on every port and state is tabled in the Numazu-FSE Interface,
+section Resets.
+
+The minimum length of each reset covers every synchronizer, pipeline and
+handshake that it must clear, at the deepest tree (L = 5), so it holds for
+every value of TREE_LEVELS. The core's internal reset is high for as long as
+the port is low, since both of its edges pass the same synchronizer.
+
+.. list-table:: ``rst_core_n``
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Need
+     - Length
+   * - port to internal reset (first stage, second stage, reset flop)
+     - 3 ``clk_core``
+   * - one pass of the pipeline, 2L + 9 at L = 5, so that the length also
+       holds for a stage that is cleared by the empty slots behind it
+     - 19 ``clk_core``
+   * - sum, and the minimum at half again as much
+     - 22, so 33 ``clk_core``
+   * - the internal reset held across one ``clk_reg`` edge with setup margin
+     - 1 ``clk_reg``
+   * - the reset state through the register side's two synchronizer stages
+     - 2 ``clk_reg``
+   * - a pending command ended with ``reg_ack`` and the request dropped
+     - 1 ``clk_reg``
+   * - minimum on the register side
+     - 4 ``clk_reg``
+
+Both minimums apply. At the functional clocks 33 core cycles (31.1 ns) are
+the longer.
+
+.. list-table:: ``rst_reg_n``
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Need
+     - Cycles
+     - Time
+   * - port to internal reset, which drops the request level
+     - 3 ``clk_reg``
+     - 12.0 ns
+   * - the core's request synchronizer sees the fall
+     - 3 ``clk_core``
+     - 2.8 ns
+   * - a command captured just before takes its slot (2 cycles) and leaves
+       edge 2L + 9 at L = 5 (19 cycles), with no acknowledge
+     - 21 ``clk_core``
+     - 19.8 ns
+   * - sum
+     -
+     - 34.6 ns
+   * - minimum
+     - 9 ``clk_reg``
+     - 36.0 ns
+
+An acknowledge already raised falls and crosses back within 12.0 + 2.8 + 12.0
+= 26.8 ns, inside the same bound, so both sides of the handshake are idle when
+the register side leaves reset.
+
+Ports
+-----
+
+Every port is registered at the boundary, with no logic between a port and its
+flop beyond the valid/ready qualification. Budgets, formats and handshakes
+are given port by port in the Numazu-FSE Interface, section Ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 50 24
+
+   * - Interface
+     - Edge
+     - Ports
+     - Clock
+   * - key ingress
+     - west
+     - ``key_valid``, ``key_ready``, ``key_data[351:0]``,
+       ``key_handle[15:0]``
+     - ``clk_core``
+   * - result
+     - east
+     - ``res_valid``, ``res_data[51:0]``
+     - ``clk_core``
+   * - register port
+     - south
+     - ``reg_req``, ``reg_we``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``,
+       ``reg_ack``, ``reg_rdata[31:0]``
+     - ``clk_reg``
+   * - scan
+     - south
+     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - shift clocks
+   * - clocks and resets
+     - south
+     - ``clk_core``, ``clk_reg``, ``rst_core_n``, ``rst_reg_n``
+     - asynchronous resets
+
+Units
+-----
+
+Each unit is one module in its own file. SRAMs, clock gates and synchronizers
+sit behind wrappers (``fse_sram_sp``, ``fse_sram_1r1w``, ``fse_clock_gate``,
+``fse_sync``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Unit
+     - Function
+   * - ``fse_ingress``
+     - key port, stage-0 register, ``key_ready``, command slot insertion, root
+       and control registers
+   * - ``fse_key_pipe``
+     - key, handle, length and slot valids carried stage by stage, clock-gated
+       by each stage's valid
+   * - ``fse_tree_stage`` (one per level)
+     - window select, child index, one 256x64 SRAM, node register
+   * - ``fse_verifier``
+     - two rule reads (banks A and B, each two 256x128 SRAMs), 16 term
+       evaluations, combine, precedence select, sticky table error
+   * - ``fse_counters``
+     - four 128x64 1R1W SRAMs, packet and byte read-modify-write with
+       same-entry forwarding
+   * - ``fse_policers``
+     - one 64x64 1R1W SRAM, cycle counter, timestamps, idle flags,
+       token-bucket read-modify-write with same-entry forwarding
+   * - ``fse_egress``
+     - result assembly and output register
+   * - ``fse_regs``
+     - register port, staging window, command word, register-side status
+       (``clk_reg``)
+   * - ``fse_cmd_cdc``
+     - reset synchronizers, reset-state crossings, the four-phase request and
+       acknowledge crossing, command capture, response register
+
+Pipeline
+--------
+
+Stage s is the register loaded s edges after acceptance, the edge at which
+``key_valid`` and ``key_ready`` are both high and stage 0 is loaded. L is
+TREE_LEVELS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Edge
+     - At L = 4
+     - Work ending at the edge
+   * - 0
+     - 0
+     - key, handle and slot type (key or command) registered
+   * - 1
+     - 1
+     - root window select, level-1 index into its SRAM, lookup enable sampled
+   * - 2n - 1, 2n
+     - 1 to 8
+     - level n index into its SRAM, level n node registered (a leaf is
+       carried down)
+   * - 2L + 1
+     - 9
+     - rule indices into the four rule SRAMs
+   * - 2L + 2
+     - 10
+     - both rule words registered (512 flops)
+   * - 2L + 3
+     - 11
+     - 16 term results registered (two lanes of eight)
+   * - 2L + 4
+     - 12
+     - combine, precedence select, winning rule and action registered, table
+       error
+   * - 2L + 5
+     - 13
+     - counter and policer read addresses into their SRAMs
+   * - 2L + 6
+     - 14
+     - read data registered with forwarding, policer elapsed ticks and idle
+   * - 2L + 7
+     - 15
+     - counter update written, policer refill partial products
+   * - 2L + 8
+     - 16
+     - refill final add, exponent shift and saturate
+   * - 2L + 9
+     - 17
+     - token update written, policer verdict, result registered
+
+Latency is 2L + 9 cycles, 17 at four levels, two cycles inside the bound of
+2L + 11. The two spare cycles are a reserve for timing, and each one spent
+must be justified by a placed path.
+
+The counter SRAMs read at edge 2L + 5 and write at 2L + 7, so the two updates
+ahead of a read are forwarded. The policer SRAM reads at 2L + 5 and writes at
+2L + 9, so four are forwarded. Forwarding matches on the rule or policer index,
+and it also covers a read and a write of one address at one edge, which return
+the old data. Between a forwarded value and its write there is only one
+select, one add and one saturate in a counter. In a policer there is one
+select, then min(tokens + refill, burst) computed beside tokens + refill -
+length in carry-save form, with the verdict taken from the sign bits. The
+multiply sits in stages 2L + 7 and 2L + 8, outside the loop. Because k is at
+least 2, a tick lasts at least four cycles, so a forwarded value's refill is
+zero or one tick's rate and needs no multiply.
+
+A register command takes one slot, in which ``key_ready`` is low for exactly
+one cycle, and travels the pipeline like a key, reaching each table at that
+table's own stage. No SRAM port is ever asked for two accesses in one cycle,
+and commands are ordered with keys at every table.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 7 22 15 10 22
+
+   * - Role
+     - Count
+     - Macro
+     - Size (um)
+     - Pins
+     - IR power (estimate)
+   * - tree levels 1 to 4
+     - 4
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 139
+     - 2.0 mW each
+   * - rule banks A and B, low and high
+     - 4
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 267
+     - 3.5 mW each
+   * - rule counters
+     - 4
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 210
+     - 2.5 mW each
+   * - policers
+     - 1
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - 208
+     - 2.0 mW
+
+Macro area is 9,785 um2. Every signal pin is on one vertical edge on M4, and
+the macros block M1 to M4 only. The kit's Liberty for these macros has one
+typical view (clock to output 218 ps, setup and hold 50 ps at every corner).
+The kit's models for the register files have the wrong ports, so the project
+keeps its own behavioural models for all four types, in which a read and a
+write of one address at one edge return the old data. The register files'
+write masks are tied high.
+
+Tree depth
+----------
+
+TREE_LEVELS may be 3 to 5, which gives 12 to 14 SRAMs and moves the latency
+and its bound by two cycles a level, with no change in throughput. It is set
+from the cell count of the first synthesis at full size, to the value that
+comes nearest 48,000 cells. The planned value is 4, and the chosen value and
+the cell counts are recorded in the project's run records.
+
+Timing budget
+-------------
+
+At SS a stage has the period less the setup uncertainty, the launching
+register's clock to output and the capturing register's setup. The rest is
+left to logic and wire, which carry the 5% late derate. Flops are taken at
+about 110 ps clock to output and 25 ps setup. The SRAM figures are the
+typical view with the 10% derate, 240 ps access and 55 ps setup, so the two
+budgets that use them are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 48 28
+
+   * - Stage
+     - Logic and wire
+     - Budget
+   * - flop to flop
+     - (943 - 30 - 110 - 25) / 1.05
+     - 740 ps
+   * - SRAM to flop
+     - (943 - 30 - 240 - 25) / 1.05
+     - 615 ps (estimate)
+   * - flop to SRAM
+     - (943 - 30 - 110 - 55) / 1.05
+     - 710 ps (estimate)
+
+The window select is a 352-to-1 multiplexer for each window bit, about nine
+mux levels, followed by an 8-bit add. A term evaluation is a component
+multiplexer and a 16-bit compare. The key is the most loaded bus and fans out
+to five window selects, so it is re-registered at every stage beside the tree
+stage that reads it, and each stage's select is placed next to its SRAM's
+channel. At most 32% of cells may be SLVT.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.6 times as wide as it is tall, at 53% utilization,
+fixed at RTL freeze. Utilization counts standard cells after the scan swap,
+tap cells and macros over the core area. Hold buffers, the clock tree and
+repair come on top, at about 8 to 10 points.
+
+.. list-table:: Core size
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Planned
+   * - standard cells after the scan swap (about 480 um2 over synthesis) and
+       taps
+     - about 7,700 um2
+   * - macros
+     - 9,785 um2
+   * - core area, (7,700 + 9,785) / 0.53
+     - about 33,000 um2
+   * - height, sqrt(33,000 / 1.6), and width, 1.6 times the height
+     - about 144 x 230 um
+
+The outline script takes the cell area from the first synthesis, swaps each
+flop for its scan twin, adds the taps and solves for the core. The figure
+fixed at RTL freeze is recorded in the project's run records.
+
+Macros are placed by data flow, with each pair facing (MY and R0) so that
+they share one pin channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Place
+     - Macros
+   * - north edge, west to east
+     - tree levels 1 to 4 as two facing pairs, then counter SRAMs 0 and 1 as
+       a facing pair
+   * - south edge, middle
+     - the rule SRAMs as two facing pairs, bank A then bank B, flush with the
+       core edge. At 84 um tall they cannot share a column with the north
+       row.
+   * - south-east
+     - counter SRAMs 2 and 3 as a facing pair
+   * - east edge, middle
+     - the policer SRAM, pins facing west, between the two counter pairs
+
+The five register files draw 12 mW (15 mW at 1.25 times) in about 1,400 um2,
+more than one bump can feed within the drop limit, so they are spread over at
+least two bump areas. The logic runs west to east through the middle band:
+key input registers at the west pins, the key pipeline with each tree stage's
+select beside its SRAM's channel, the verifier directly above the rule SRAMs'
+channels, the counter and policer logic between their SRAMs, and the result
+register at the east pins. The register port, command crossing and staging
+window sit in the south-west beside their pins.
+
+Every macro input needs about 50 ps of hold at every corner, which takes
+about five hold buffers (about 0.06 um2 each) placed in the channel. Of the
+1,584 macro inputs, 18 are clocks and 320 are the tied write masks, which
+leaves about 1,250 that need buffers, or about 6,200 buffers and 360 um2. A
+channel is as wide as a 2 um pin-access strip on each macro edge plus its hold
+buffers at 50% density over the channel's length. Soft blockages sit at the
+channel mouths.
+
+.. list-table:: Channels (planned)
+   :header-rows: 1
+   :widths: 22 12 18 16 16 16
+
+   * - Channel
+     - Pins
+     - Buffered inputs
+     - Buffers
+     - Buffer area
+     - Width
+   * - tree pair
+     - 278
+     - 148
+     - 740
+     - 43 um2
+     - 6 um
+   * - rule pair
+     - 534
+     - 276
+     - 1,380
+     - 81 um2
+     - 6 um
+   * - counter pair
+     - 420
+     - 160
+     - 800
+     - 47 um2
+     - 7 um
+
+.. list-table:: Pins
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Edge
+     - Pins
+     - Contents
+   * - west
+     - 370
+     - key ingress
+   * - east
+     - 53
+     - result
+   * - south
+     - 120
+     - register port (83), scan (33), clocks and resets (4)
+
+Signals route on M1 to M7. One M7 track in three is reserved over the whole
+die for the chip's buses that cross the slice, and the flow blocks those
+tracks for the block's own signals. M8 and M9 carry power only.
+
+Power grid
+----------
+
+Bumps sit on a 50 um pitch, alternating VDD and VSS, and feed M9. The grid has
+M1 and M2 rails, M5 and M6 straps, M7 straps on tracks that the reservation
+leaves free, and a uniform mesh of alternating VDD and VSS straps on M8
+(horizontal) and M9 (vertical) over the whole die. The mesh is fine enough
+that any bump pad, about 16 um across, covers at least two straps of its own
+net. It does not depend on where the bumps fall, because the eight slices sit
+at different offsets from the chip's bump array. Straps are denser over the
+verifier and the macro rows, where the power-virus workload concentrates
+current. Drop sources are the straps under each bump pad at the nominal bump
+map, with a bump 25 um from the lower-left corner in x and y, and the same
+check must pass with the map shifted by half a pitch in x and y.
+
+The power and bump loads are estimated by hand before the grid is built. The
+SRAM figures are the given estimates for an access every cycle.
+
+.. list-table:: Hand estimate at power-virus activity
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - SRAMs, 4 x 2.0 + 4 x 3.5 + 4 x 2.5 + 2.0 mW
+     - 34 mW (estimate)
+   * - logic
+     - 50 to 90 mW
+   * - total
+     - 85 to 125 mW (estimate)
+   * - density over 0.033 mm2
+     - 2.6 to 3.8 W/mm2
+   * - bumps per rail, one per 5,000 um2
+     - about 7 VDD
+   * - load per VDD bump
+     - 12 to 18 mW (15 to 22 mW at 1.25 times)
+
+The limit is 3% of 0.7 V per rail at 1.25 times the power-virus power. Static
+drop is linear in current, so at the workload's own power, which the drop
+check uses, the limit is 3% / 1.25 = 2.4%. The sign-off tool's closing notes
+for ASAP7 record 1.3% of drop at 4 mW per bump on a stock-width M8 and M9
+mesh with sources under 16 um pads. Scaled to 12 to 18 mW that mesh would give
+3.9% to 5.9%, so this block needs a mesh (strap width and pitch on M8 and M9,
+and via arrays down to M5) with at most 0.41 of that resistance. A third is
+the target, to leave margin for the hot spots over the verifier and the
+register files. The first placed
+database is run through the power and drop checks to size the mesh.
+
+Scan and test
+-------------
+
+The chip's IEEE 1149.1 test access port drives this block's scan, as described
+in the article "JTAG Technology Explained: From Boundary Scan to Embedded
+Debugging in Practice" (title translated from Chinese). The block has full scan on 16
+chains, balanced to within one flop and shifted at 100 MHz. Flops are mapped
+to cells that have a scan twin and swapped to SDFH cells on the database, and
+chains are stitched by location. Chains are ordered by clock domain, with at
+most one change of domain per chain and a lockup latch (``DLLx1``) there. No
+chain ends on a synchronizer's first stage. Clock gates are ``ICGx1`` cells
+behind ``fse_clock_gate``, with SE on ``scan_en``. The scan ports are declared
+in the RTL, with the outputs tied low until insertion.
+
+.. list-table:: Shift-mode port budgets
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Port
+     - Budget
+   * - ``scan_in``
+     - input delay 4.0 ns max, 0.0 min, against the 10 ns shift clock
+   * - ``scan_out``
+     - output delay 4.0 ns max, 0.0 min, against the 10 ns shift clock
+   * - ``scan_en``
+     - static: held low in functional mode, held high through a shift
+
+Verification
+------------
+
+This specification and a bit-accurate Python reference model come before the
+RTL. The model predicts every result, response and table state from the keys
+and commands in slot order. The self-checking testbench is written from this
+specification by someone other than the RTL's author. It reads vector files
+made by the model, which are committed with their generator, and has eleven
+runs, selected by plusarg, that take under 40 seconds in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Run
+     - Covers
+   * - ``+test=power_virus``
+     - a key every cycle for under 20,000 cycles, every key at a
+       two-candidate leaf, every term toggling, the winner's counter and a
+       policer updated every cycle. It prints ``FIGURE keys_per_kcycle``,
+       ``FIGURE latency_cycles`` and ``FIGURE tree_levels`` and gives the
+       activity for power.
+   * - ``+test=random``
+     - random keys and tables against the model
+   * - ``+test=forwarding``
+     - back-to-back updates of one counter and one policer, k = 0, 1 and 2
+   * - ``+test=tables``
+     - every table through the register port, read-and-clear and rule
+       rewrite under traffic
+   * - ``+test=root_swap``
+     - root rewritten leaf to internal and cut to cut at random register
+       clock phases, a key every cycle
+   * - ``+test=tree``
+     - leaves at every level, a cut at the last level, windows at and past
+       bit 351
+   * - ``+test=directed``
+     - term operators, the example rule and its boundary keys, port lanes,
+       protocol gating, fragments, ties, misses, rate zero, the idle refill
+   * - ``+test=reset_core``
+     - core reset alone, mid-traffic, at minimum length, with the first key
+       after it and the dropped keys checked
+   * - ``+test=reset_reg``
+     - register reset alone, mid-command, at minimum length, with the first
+       access after it
+   * - ``+test=reset_both``
+     - both resets together at minimum length from a random start state
+   * - ``+test=reset_crossing``
+     - each reset at minimum length in every register cycle of a command
+       crossing, at several clock phases, with a scoreboard for lost and
+       repeated commands
+
+The throughput target is met when ``keys_per_kcycle`` divided by the signed-off
+period in ns is at least 1,060, and the latency target when ``latency_cycles``
+less twice ``tree_levels`` is at most 11. Mutants and coverage are judged by
+the sign-off command, mutants from the first landing whose testbench passes
+and coverage from RTL freeze. The project's own scripts cover a scan shift
+simulation through every chain, a short four-state simulation in Icarus in
+which no control output is unknown after reset, and the targets that the
+sign-off command does not measure (SLVT share, utilization, keep-outs, pin
+sides, macro orientation, chains, routing layers, clock skew and insertion
+delay).
