@@ -78,7 +78,7 @@ named by their plusarg.
      - Elapsed ticks in one stage, the multiply over the next two, token write
        and result at edge 2L + 9. Latency is 2L + 9, and four policer updates
        are forwarded.
-     - test=power_virus (latency 17), test=forwarding, placement timing run
+     - test=power_virus (latency 17), test=back_to_back, placement timing run
        (slow corner), the last not yet done
    * - 7. Register-file hot spot
      - Five register files drawing 15 mW at 1.25 times in about 1,400 um2,
@@ -108,26 +108,26 @@ named by their plusarg.
      - serious
      - An idle entry is refilled by min(burst, tokens + rate × 2^15).
        Configurations with burst at most rate × 2^15 are exact.
-     - test=directed (refill of 32,768 bytes after the pause)
+     - test=idle_refill (refill of 32,768 bytes after the pause)
    * - 10. Separate read and clear
      - A 28-bit packet count saturates in 0.25 s of one-rule flood, and the
        gap between a read and a clear lost about 35 packets a poll.
      - minor
      - A counter read clears in the same read-modify-write slot, and a rule
        write clears that rule's counter.
-     - test=tables
+     - test=back_to_back (read-and-clear totals under traffic), test=tables
    * - 11. Internal node at the last level
      - An internal node at the last level was a table error, though the
        requirements give five window selects.
      - minor
      - A last-level cut indexes both rule banks (A[i], B[i]).
-     - test=tree
+     - test=directed, test=random_a
    * - 12. Window past bit 351
      - Start 350 with width 4 read key bits 352 and 353, unknown in the RTL
        and arbitrary in the netlist.
      - minor
      - Key bits 352 and above read as 0.
-     - test=tree
+     - test=directed, test=random_a
    * - 13. Channels and outline without hold buffers and scan
      - The macros have 139 to 267 signal pins (534 in a rule pair's channel),
        each input needs about five hold buffers, and the scan swap adds about
@@ -142,7 +142,7 @@ named by their plusarg.
      - minor
      - min(tokens + refill, burst) computed beside tokens + refill - length
        in carry-save form, with the verdict from the sign bits.
-     - test=forwarding, placement timing run (slow corner), the last not yet
+     - test=back_to_back, placement timing run (slow corner), the last not yet
        done
    * - 15. Terms of the wrong protocol
      - ICMP, port and TCP-flag terms matched packets of another protocol on
@@ -173,21 +173,21 @@ named by their plusarg.
      - serious
      - The enable resets to 0 with the core reset. Keys accepted while it is
        0 are returned as misses at the normal latency, with no updates.
-     - test=reset_core
+     - test=reset_core, test=directed
    * - 19. Rewrite of a live rule
      - Rewriting a live rule cleared its counter and discarded counts not yet
        read.
      - minor
      - The rule write returns the old counter word in the response, for
        software to add to the rule's total.
-     - test=tables
+     - test=directed
    * - 20. Forwarded policer refill with a short tick
      - With a tick shorter than four cycles, a forwarded update could lie
        more than one tick after the previous one and lost the refill beyond
        one tick's rate.
      - serious
      - The minimum tick shift k is 2, and smaller values act as 2.
-     - test=forwarding
+     - test=back_to_back
 
 The review found these sound: the stage map and one key per cycle, command
 ordering against keys at every table, the forwarding distances, the field

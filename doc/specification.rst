@@ -585,7 +585,7 @@ This specification and a bit-accurate Python reference model come before the
 RTL. The model predicts every result, response and table state from the keys
 and commands in slot order. The self-checking testbench is written from this
 specification by someone other than the RTL's author. It reads vector files
-made by the model, which are committed with their generator, and has eleven
+made by the model, which are committed with their generator, and has twelve
 runs, selected by plusarg, that take under 40 seconds in all.
 
 .. list-table::
@@ -600,34 +600,39 @@ runs, selected by plusarg, that take under 40 seconds in all.
        policer updated every cycle. It prints ``FIGURE keys_per_kcycle``,
        ``FIGURE latency_cycles`` and ``FIGURE tree_levels`` and gives the
        activity for power.
-   * - ``+test=random``
-     - random keys and tables against the model
-   * - ``+test=forwarding``
-     - back-to-back updates of one counter and one policer, k = 0, 1 and 2
+   * - ``+test=random_a``, ``+test=random_b``
+     - random trees with leaves at every level, random rules and policers,
+       interleaved commands, against the model; ``random_b`` at k = 3 with
+       mostly IPv6 keys
+   * - ``+test=back_to_back``
+     - two to five updates of one counter and one policer in consecutive
+       cycles and at gaps of one to five cycles, saturation, and counter
+       read-and-clear totals under traffic
    * - ``+test=tables``
-     - every table through the register port, read-and-clear and rule
-       rewrite under traffic
+     - every direct register and a sample of entries of every table through
+       the register port, unused table codes and the level beyond the last
    * - ``+test=root_swap``
-     - root rewritten leaf to internal and cut to cut at random register
-       clock phases, a key every cycle
-   * - ``+test=tree``
-     - leaves at every level, a cut at the last level, windows at and past
-       bit 351
+     - root rewritten leaf to internal and cut to cut, a key every cycle
    * - ``+test=directed``
-     - term operators, the example rule and its boundary keys, port lanes,
-       protocol gating, fragments, ties, misses, rate zero, the idle refill
+     - leaves at every level, cuts at the last level, windows at and past
+       bit 351, term operators, the example rule and its boundary keys, port
+       lanes, protocol gating, fragments, ties, misses, table errors, lookup
+       enable, rule writes returning the counter, rate zero, k = 0 to 5
+   * - ``+test=idle_refill``
+     - an emptied bucket left idle for 70,000 ticks, and a bucket whose burst
+       is below rate x 2^15
    * - ``+test=reset_core``
-     - core reset alone, mid-traffic, at minimum length, with the first key
-       after it and the dropped keys checked
+     - core reset alone, mid-traffic and mid-command, at minimum length, with
+       the first key after it and the dropped keys checked
    * - ``+test=reset_reg``
-     - register reset alone, mid-command, at minimum length, with the first
-       access after it
+     - register reset alone, mid-traffic and mid-command, at minimum length,
+       with the first access after it
    * - ``+test=reset_both``
-     - both resets together at minimum length from a random start state
+     - both resets together and overlapping, at minimum length, from a
+       random start state
    * - ``+test=reset_crossing``
-     - each reset at minimum length in every register cycle of a command
-       crossing, at several clock phases, with a scoreboard for lost and
-       repeated commands
+     - each reset, and both, at minimum length in every register cycle of a
+       command crossing, with a scoreboard for lost and repeated commands
 
 The throughput target is met when ``keys_per_kcycle`` divided by the signed-off
 period in ns is at least 1,060, and the latency target when ``latency_cycles``
