@@ -1,0 +1,36 @@
+# supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# pdngen keeps more than the minimum spacing from the M7 reservation, so each M7 strap is centred between the two
+# free tracks of a gap, VDD one gap east of VSS; the offset places the first strap's centre
+set block [ord::get_db_block]
+set core_left [[$block getCoreArea] xMin]
+lassign [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M7]] getGridPatternX 0] m7_origin m7_count m7_step
+set first_gap [expr {$m7_origin + (int(($core_left - $m7_origin) / (3 * $m7_step)) + 1) * 3 * $m7_step + 3 * $m7_step / 2}]
+set m7_offset [expr {double($first_gap - $core_left) / [$block getDbUnitsPerMicron]}]
+
+# core: rails, M5 and M6 straps, and an M8/M9 mesh fine enough that every bump pad covers two straps of its net
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.16 -pitch 3.84 -offset $m7_offset
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 7.2 -offset 1.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 7.2 -offset 1.0 -extend_to_boundary
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# the kit's deck wants V6 cuts further apart than pdngen puts them
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+# likewise for V8, whose default array fails the stream-out check
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# macros: their M4 rails meet the M5 straps
+define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0} -default
+add_pdn_connect -grid macros -layers {M4 M5}

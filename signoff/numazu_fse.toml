@@ -1,0 +1,106 @@
+include = ["signoff/numazu_fse.limits.toml", "signoff/bumps_${bumps}.toml"]
+design = "design.json"
+
+# bump map: "nominal" has a bump 25 um from the lower-left corner in x and y, "shifted" moves it by half a pitch
+[vars]
+bumps = "nominal"
+
+[files]
+synth = "build/numazu_fse/results/asap7/numazu_fse/base/1_2_yosys.v"
+odb = "build/numazu_fse/results/asap7/numazu_fse/base/6_final.odb"
+gds = "build/numazu_fse/results/asap7/numazu_fse/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/shift.sdc"]
+
+# shift mode: the specification's scan budgets, and the functional port budgets kept on the shift clocks
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "key_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops and stitched into chains after synthesis"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "asynchronous core reset, synchronized by two flops in the core domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+modes = ["func"]
+reason = "asynchronous register reset, synchronized by two flops in the register domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "the tester holds both resets inactive during shift, and the synchronizer flops are chain links"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request", "u_cmd_cdc.ack_level"]
+reason = "request and acknowledge levels of the command handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cmd_cdc.core_rst", "u_cmd_cdc.reg_rst"]
+reason = "each domain's internal reset state, seen by the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.command", "u_regs.window"]
+reason = "command word and staging window, held while the request is high and captured in the core when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cmd_cdc.response"]
+reason = "response register, held from before the acknowledge level rises until the next capture, and loaded into the window on the synchronized acknowledge"
+
+[power]
+workload = "test=power_virus"
