@@ -78,7 +78,7 @@ named by their plusarg.
      - Elapsed ticks in one stage, the multiply over the next two, token write
        and result at edge 2L + 9. Latency is 2L + 9, and four policer updates
        are forwarded.
-     - test=power_virus (latency 17), test=back_to_back, placement timing run
+     - test=power_virus (latency 19 at five levels), test=back_to_back, placement timing run
        (slow corner), the last not yet done
    * - 7. Register-file hot spot
      - Five register files drawing 15 mW at 1.25 times in about 1,400 um2,

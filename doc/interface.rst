@@ -4,7 +4,7 @@ Numazu-FSE Interface
 Numazu-FSE takes one 352-bit header key per ``clk_core`` cycle, classifies it
 against a decision tree and a table of 512 rules, and returns a 52-bit result
 exactly 2L + 9 cycles after the key is accepted. L is the number of tree
-levels held in SRAM (TREE_LEVELS, 3 to 5, planned at 4, which gives 17
+levels held in SRAM (TREE_LEVELS, 3 to 5, set to 5, which gives 19
 cycles). Every table, counter and policer is reached by commands through a
 register port on its own clock. Bit positions are inclusive, with bit 0 first.
 

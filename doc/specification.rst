@@ -8,7 +8,8 @@ rules into a range-expanded decision tree and a precedence-ordered rule table.
 The block walks the tree for every packet header key, verifies up to two
 candidate rules, enforces the winner's action, and updates the winner's
 counter and policer. It is built in ASAP7 at 1.06 GHz (SS, 0.63 V, 100 C) as
-one flat level, ``numazu_fse``, of about 48,000 cells and 13 SRAMs.
+one flat level, ``numazu_fse``, of about 48,000 cells and 14 SRAMs (five tree
+levels).
 
 Function and data flow
 ----------------------
@@ -236,7 +237,7 @@ TREE_LEVELS.
    :widths: 18 12 70
 
    * - Edge
-     - At L = 4
+     - At L = 5
      - Work ending at the edge
    * - 0
      - 0
@@ -245,40 +246,40 @@ TREE_LEVELS.
      - 1
      - root window select, level-1 index into its SRAM, lookup enable sampled
    * - 2n - 1, 2n
-     - 1 to 8
+     - 1 to 10
      - level n index into its SRAM, level n node registered (a leaf is
        carried down)
    * - 2L + 1
-     - 9
+     - 11
      - rule indices into the four rule SRAMs
    * - 2L + 2
-     - 10
+     - 12
      - both rule words registered (512 flops)
    * - 2L + 3
-     - 11
+     - 13
      - 16 term results registered (two lanes of eight)
    * - 2L + 4
-     - 12
+     - 14
      - combine, precedence select, winning rule and action registered, table
        error
    * - 2L + 5
-     - 13
+     - 15
      - counter and policer read addresses into their SRAMs
    * - 2L + 6
-     - 14
+     - 16
      - read data registered with forwarding, policer elapsed ticks and idle
    * - 2L + 7
-     - 15
+     - 17
      - counter update written, policer refill partial products
    * - 2L + 8
-     - 16
+     - 18
      - refill final add, exponent shift and saturate
    * - 2L + 9
-     - 17
+     - 19
      - token update written, policer verdict, result registered
 
-Latency is 2L + 9 cycles, 17 at four levels, two cycles inside the bound of
-2L + 11. The two spare cycles are a reserve for timing, and each one spent
+Latency is 2L + 9 cycles, 19 at five levels, two cycles inside the bound of
+2L + 11 (21 at five levels). The two spare cycles are a reserve for timing, and each one spent
 must be justified by a placed path.
 
 The counter SRAMs read at edge 2L + 5 and write at 2L + 7, so the two updates
@@ -311,8 +312,8 @@ Memories
      - Size (um)
      - Pins
      - IR power (estimate)
-   * - tree levels 1 to 4
-     - 4
+   * - tree levels 1 to 5
+     - 5
      - ``fakeram_256x64``
      - 16.72 x 42.0
      - 139
@@ -336,7 +337,7 @@ Memories
      - 208
      - 2.0 mW
 
-Macro area is 9,785 um2. Every signal pin is on one vertical edge on M4, and
+Macro area is 10,487 um2. Every signal pin is on one vertical edge on M4, and
 the macros block M1 to M4 only. The kit's Liberty for these macros has one
 typical view (clock to output 218 ps, setup and hold 50 ps at every corner).
 The kit's models for the register files have the wrong ports, so the project
@@ -350,8 +351,28 @@ Tree depth
 TREE_LEVELS may be 3 to 5, which gives 12 to 14 SRAMs and moves the latency
 and its bound by two cycles a level, with no change in throughput. It is set
 from the cell count of the first synthesis at full size, to the value that
-comes nearest 48,000 cells. The planned value is 4, and the chosen value and
-the cell counts are recorded in the project's run records.
+comes nearest 48,000 cells. The plan's value was 4. The flow's synthesis
+(flat, slow corner, 13 or 14 macros included) gave these counts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - TREE_LEVELS
+     - Cells
+     - SRAMs
+   * - 3
+     - 38,544
+     - 12
+   * - 4
+     - 41,023
+     - 13
+   * - 5
+     - 43,207
+     - 14
+
+TREE_LEVELS is therefore 5, with a latency of 19 cycles and 14 SRAMs. The
+counts per unit are in the project's run records.
 
 Timing budget
 -------------
@@ -383,9 +404,9 @@ budgets that use them are estimates.
 The window select is a 352-to-1 multiplexer for each window bit, about nine
 mux levels, followed by an 8-bit add. A term evaluation is a component
 multiplexer and a 16-bit compare. The key is the most loaded bus and fans out
-to five window selects, so it is re-registered at every stage beside the tree
-stage that reads it, and each stage's select is placed next to its SRAM's
-channel. At most 32% of cells may be SLVT.
+to L + 1 window selects (six at five levels), so it is re-registered at every
+stage beside the tree stage that reads it, and each stage's select is placed
+next to its SRAM's channel. At most 32% of cells may be SLVT.
 
 Floorplan
 ---------
@@ -425,8 +446,8 @@ they share one pin channel.
    * - Place
      - Macros
    * - north edge, west to east
-     - tree levels 1 to 4 as two facing pairs, then counter SRAMs 0 and 1 as
-       a facing pair
+     - tree levels 1 to 4 as two facing pairs and level 5 alone with its
+       pins to the west, then counter SRAMs 0 and 1 as a facing pair
    * - south edge, middle
      - the rule SRAMs as two facing pairs, bank A then bank B, flush with the
        core edge. At 84 um tall they cannot share a column with the north
@@ -527,8 +548,8 @@ SRAM figures are the given estimates for an access every cycle.
 
    * - Item
      - Value
-   * - SRAMs, 4 x 2.0 + 4 x 3.5 + 4 x 2.5 + 2.0 mW
-     - 34 mW (estimate)
+   * - SRAMs, 5 x 2.0 + 4 x 3.5 + 4 x 2.5 + 2.0 mW
+     - 36 mW (estimate)
    * - logic
      - 50 to 90 mW
    * - total

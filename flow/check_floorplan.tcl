@@ -72,12 +72,36 @@ proc expect {inst orientation where} {
   }
 }
 
+# tree levels in facing pairs on the north edge, an odd last level south beside bank A
 set tree {}
-foreach level {1 2 3 4} {
+set levels 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    incr levels
+  }
+}
+if {$levels < 3 || $levels > 5} {
+  fail "$levels tree level macros, planned 3 to 5"
+}
+for {set level 1} {$level <= $levels} {incr level} {
   lappend tree [macro "^g_level\\\[$level\\\]\\.u_tree_stage\\..*u_macro\$"]
 }
-foreach inst $tree orientation {MY R0 MY R0} where {{north west} north north north} {
-  expect $inst $orientation $where
+set level 0
+foreach inst $tree {
+  incr level
+  if {$level == $levels && $levels % 2 == 1} {
+    set orientation MY
+    set where south
+  } else {
+    set orientation [expr {$level % 2 == 1 ? "MY" : "R0"}]
+    set where [expr {$level == 1 ? "north west" : "north"}]
+  }
+  if {$inst ne ""} {
+    expect $inst $orientation $where
+  }
+}
+if {$levels % 2 == 1} {
+  set tree [lrange $tree 0 end-1]
 }
 set previous ""
 foreach inst $tree {

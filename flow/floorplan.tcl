@@ -70,12 +70,16 @@ proc soft_blockage {x1 y1 x2 y2} {
   $blockage setSoft
 }
 
-# a shared channel holds both macros' pin access and about five hold buffers on every input
-proc channel_width {left right} {
-  set inputs [expr {[input_pins $left] + [input_pins $right]}]
-  set height [expr {max([height_of $left], [height_of $right])}]
+# a channel holds each bordering macro's pin access and about five hold buffers on every input
+proc channel_width {args} {
+  set inputs 0
+  set height 0.0
+  foreach inst $args {
+    incr inputs [input_pins $inst]
+    set height [expr {max($height, [height_of $inst])}]
+  }
   set buffer_width [expr {$inputs * $::hold_buffers_per_input * $::hold_buffer_area / ($height * $::channel_fill)}]
-  expr {ceil((2 * ($::halo + $::access) + $buffer_width) / 0.054) * 0.054}
+  expr {ceil(([llength $args] * ($::halo + $::access) + $buffer_width) / 0.054) * 0.054}
 }
 
 # a facing pair: the west macro mirrored so that both pin edges face the channel
@@ -89,7 +93,13 @@ proc place_pair {left right x y} {
 
 # macros
 set tree {}
-foreach level {1 2 3 4} {
+set levels 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    incr levels
+  }
+}
+for {set level 1} {$level <= $levels} {incr level} {
   lappend tree [find_macro fakeram_256x64 "^g_level\\\[$level\\\]\\.u_tree_stage\\..*u_macro\$"]
 }
 set rule_a_low [find_macro fakeram_256x128 {^u_verifier\.u_sram_a_low\..*u_macro$}]
@@ -102,9 +112,14 @@ foreach index {0 1 2 3} {
 }
 set policer [find_macro fakeregfile_64x64 {^u_policers\..*u_macro$}]
 
-# north edge, west to east: tree levels 1 to 4 in two facing pairs
+# north edge, west to east: tree levels in facing pairs; an odd last level goes south, beside the rule banks
 set tree_height [height_of [lindex $tree 0]]
 set north_y [expr {$core_top - $tree_height}]
+set last_level ""
+if {[llength $tree] % 2 == 1} {
+  set last_level [lindex $tree end]
+  set tree [lrange $tree 0 end-1]
+}
 set x $core_left
 foreach {left right} $tree {
   set x [expr {$x + [place_pair $left $right $x $north_y] + 2 * $halo}]
@@ -149,11 +164,25 @@ set rule_x [expr {min($rule_x, $counter_west - $clearance - $rule_width)}]
 if {$rule_x < $core_left || ($core_top - $core_bottom - $tree_height - $rule_height < 20.0 && $rule_x < $tree_east + $clearance)} {
   utl::error FLW 932 [format "the rule banks (%.1f um wide) do not fit between the tree row and the counters" $rule_width]
 }
+set rule_west $rule_x
 foreach {left right} [list $rule_a_low $rule_a_high $rule_b_low $rule_b_high] {
   set pair_width [place_pair $left $right $rule_x $core_bottom]
   soft_blockage [expr {$rule_x + [width_of $left]}] $core_bottom \
     [expr {$rule_x + $pair_width - [width_of $right]}] [expr {$core_bottom + $rule_height + $mouth}]
   set rule_x [expr {$rule_x + $pair_width + 2 * $halo}]
+}
+
+# an odd last tree level on the south edge just west of bank A, pins east toward the verifier
+if {$last_level ne ""} {
+  set channel [channel_width $last_level]
+  set last_x [expr {$rule_west - 2 * $halo - $channel - [width_of $last_level]}]
+  if {$last_x < $core_left} {
+    utl::error FLW 933 "the last tree level does not fit west of the rule banks"
+  }
+  place_macro $last_level $last_x $core_bottom MY
+  utl::info FLW 934 [format "last level %s: channel %.2f um" [$last_level getName] $channel]
+  set channel_west [expr {$last_x + [width_of $last_level]}]
+  soft_blockage $channel_west $core_bottom [expr {$channel_west + $channel}] [expr {$core_bottom + $tree_height + $mouth}]
 }
 
 # pins

@@ -1,7 +1,7 @@
 module numazu_fse
   import fse_pkg::*;
 #(
-  parameter int TREE_LEVELS = 4
+  parameter int TREE_LEVELS = 5
 ) (
   input  logic                clk_core,
   input  logic                clk_reg,

@@ -134,6 +134,7 @@ module numazu_fse_xcheck_tb;
         reg_access(1'b0, 16'h0000, 32'h0);
         reg_access(1'b0, 16'h0008, 32'h0);
         reg_access(1'b1, 16'h0008, 32'h0007_0000);
+        reg_access(1'b1, 16'h0008, 32'h0008_0000);
         reg_access(1'b1, 16'h0008, 32'h0009_0005);
         reg_access(1'b1, 16'h0008, 32'h000A_0005);
         reg_access(1'b1, 16'h0008, 32'h000B_0003);
@@ -141,7 +142,7 @@ module numazu_fse_xcheck_tb;
     join
     repeat (100) @(posedge clk_core);
 
-    if (keys_sent == 0 || results_seen != keys_sent || acks_seen != 7)
+    if (keys_sent == 0 || results_seen != keys_sent || acks_seen != 8)
       failures++;
     $display("keys %0d, results %0d, acknowledges %0d", keys_sent, results_seen, acks_seen);
     if (failures == 0) begin
