@@ -1,6 +1,8 @@
 module fse_ingress
   import fse_pkg::*;
-(
+#(
+  localparam int CHUNK_W = 11
+) (
   input  logic                clk,
   input  logic                rst,
   input  logic                rst_sync2,
@@ -22,12 +24,16 @@ module fse_ingress
   output logic [HANDLE_W-1:0] stage_handle,
 
   output logic [NODE_W-1:0]   root,
+  output logic [CHUNK_W-1:0]  root_chunk,
   output logic                ctrl_enable,
   output logic [3:0]          ctrl_k,
 
   output logic                rsp_valid,
   output logic [WINDOW_W-1:0] rsp_data
 );
+
+  localparam int CHUNKS = (KEY_W + 7) / 8;
+  localparam int WIDE_W = 8 * CHUNKS + CHUNK_W - 8;
 
   logic                   accept;
   logic                   slot_next;
@@ -42,6 +48,8 @@ module fse_ingress
   logic                   ctrl_read;
   logic                   rsp_root;
   logic [3:0]             ctrl_shift;
+  logic [CHUNKS-1:0]      root_select;
+  logic [WIDE_W-1:0]      key_wide;
 
   // slot insertion
   assign slot_next = cmd_request && !cmd_slot && !rst_sync2;
@@ -94,8 +102,23 @@ module fse_ingress
     .gated_clk   (root_clk)
   );
 
+  // the root's start is decoded when it is written, so that the level 1 select of the key is
+  // an and-or with static selects. a start of 352 or more selects nothing.
   always_ff @(posedge root_clk) begin
     root <= cmd_data[NODE_W-1:0];
+    for (int c = 0; c < CHUNKS; c++) begin
+      root_select[c] <= cmd_data[NODE_START_LO + 3 +: 6] == 6'(c);
+    end
+  end
+
+  // root chunk of the stage 0 key
+  assign key_wide = {{(WIDE_W - KEY_W){1'b0}}, stage_key};
+
+  always_comb begin
+    root_chunk = '0;
+    for (int c = 0; c < CHUNKS; c++) begin
+      root_chunk = root_chunk | ({CHUNK_W{root_select[c]}} & key_wide[8 * c +: CHUNK_W]);
+    end
   end
 
   // control register

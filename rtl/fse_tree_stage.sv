@@ -1,7 +1,8 @@
 module fse_tree_stage
   import fse_pkg::*;
 #(
-  parameter int LEVEL = 1
+  parameter int LEVEL = 1,
+  localparam int CHUNK_W = 11
 ) (
   input  logic                clk,
   input  logic                rst,
@@ -12,32 +13,22 @@ module fse_tree_stage
 
   input  logic                key_valid,
   input  logic                cmd_valid,
-  input  logic [KEY_W-1:0]    key,
+  input  logic [CHUNK_W-1:0]  chunk_in,
   input  logic [NODE_W-1:0]   node_in,
+  input  logic [KEY_W-1:0]    key,
 
   output logic [NODE_W-1:0]   node_out,
+  output logic [CHUNK_W-1:0]  chunk_out,
 
   output logic                rsp_valid,
   output logic [WINDOW_W-1:0] rsp_data
 );
 
   localparam int LEAF_W = NODE_CAND_B_VALID + 1;
-  localparam int SHIFT_W = 515;
+  localparam int CHUNKS = (KEY_W + 7) / 8;
+  localparam int WIDE_W = 8 * CHUNKS + CHUNK_W - 8;
 
-  // shift from the top start bit down so that each level keeps only the bits still reachable,
-  // which gives a balanced mux tree. key bits from 352 upwards read as zero.
-  function automatic logic [3:0] window_bits(input logic [KEY_W-1:0] bits, input logic [8:0] start);
-    logic [SHIFT_W-1:0] shifted;
-    shifted = {{(SHIFT_W - KEY_W){1'b0}}, bits};
-    for (int i = 8; i >= 0; i--) begin
-      if (start[i]) begin
-        shifted = shifted >> (1 << i);
-      end
-    end
-    return shifted[3:0];
-  endfunction
-
-  logic [8:0]             start;
+  logic [2:0]             start;
   logic [1:0]             width_m1;
   logic [7:0]             base;
   logic [3:0]             window;
@@ -56,12 +47,15 @@ module fse_tree_stage
   logic [LEAF_W-1:0]      leaf;
   logic                   leaf_clk;
   logic                   node_clk;
+  logic [5:0]             read_chunk;
+  logic [WIDE_W-1:0]      key_wide;
+  logic [CHUNK_W-1:0]     chunk_next;
 
   // window select and child index
-  assign start = node_in[NODE_START_LO +: 9];
+  assign start = node_in[NODE_START_LO +: 3];
   assign width_m1 = node_in[NODE_WIDTH_LO +: 2];
   assign base = node_in[NODE_BASE_LO +: 8];
-  assign window = window_bits(key, start);
+  assign window = 4'(chunk_in >> start);
   assign mask = {width_m1 == 2'd3, width_m1 >= 2'd2, width_m1 != 2'd0, 1'b1};
   assign child = base + {4'b0, window & mask};
 
@@ -118,12 +112,25 @@ module fse_tree_stage
     .gated_clk   (node_clk)
   );
 
+  // the next level's chunk is selected here from the read node, so that the next stage keeps
+  // only a small fine select. key bits from 352 upwards read as zero.
+  assign read_chunk = rdata[NODE_START_LO + 3 +: 6];
+  assign key_wide = {{(WIDE_W - KEY_W){1'b0}}, key};
+
+  always_comb begin
+    chunk_next = '0;
+    for (int c = 0; c < CHUNKS; c++) begin
+      chunk_next = chunk_next | ({CHUNK_W{read_chunk == 6'(c)}} & key_wide[8 * c +: CHUNK_W]);
+    end
+  end
+
   always_ff @(posedge node_clk) begin
     if (carried && !step_read) begin
       node_out <= {1'b1, {(NODE_W - LEAF_W - 1){1'b0}}, leaf};
     end else begin
       node_out <= rdata;
     end
+    chunk_out <= chunk_next;
   end
 
   assign rsp_data = {{(WINDOW_W - NODE_W){1'b0}}, node_out};

@@ -1,7 +1,8 @@
 module fse_verifier
   import fse_pkg::*;
 #(
-  parameter int TREE_LEVELS = 4
+  parameter int TREE_LEVELS = 4,
+  localparam int CHUNK_W = 11
 ) (
   input  logic                clk,
   input  logic                rst,
@@ -13,8 +14,9 @@ module fse_verifier
   input  logic [NODE_W-1:0]   node,
   input  logic [31:0]         cmd_word,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [CHUNK_W-1:0]  chunk,
   input  logic [KEY_W-1:0]    key,
-  input  logic [KEY_W-1:0]    term_key,
+  input  logic [15:0]         dst_port,
   input  logic [WINDOW_W-1:0] cmd_data,
   output logic                hit,
   output logic [8:0]          rule,
@@ -32,15 +34,35 @@ module fse_verifier
     return first * (2 * TERMS - first - 1) / 2 + (last - first - 1);
   endfunction
 
+  // less, greater and equal merged over halves in a tree, to keep the compare off a carry chain
+  function automatic logic [2:0] order(input logic [15:0] data, input logic [15:0] value);
+    logic [15:0] less;
+    logic [15:0] more;
+    logic [15:0] same;
+    less = ~data & value;
+    more = data & ~value;
+    same = ~(data ^ value);
+    for (int step = 1; step < 16; step = 2 * step) begin
+      for (int i = 0; i < 16; i = i + 2 * step) begin
+        less[i] = less[i + step] || (same[i + step] && less[i]);
+        more[i] = more[i + step] || (same[i + step] && more[i]);
+        same[i] = same[i + step] && same[i];
+      end
+    end
+    return {less[0], more[0], same[0]};
+  endfunction
+
   function automatic logic term_compare(input logic [15:0] data, input logic [TERM_W-1:0] term,
                                         input logic [15:0] prefix_mask);
     logic [15:0] value;
+    logic [2:0] relation;
     logic numeric;
     logic bitmask;
     logic prefix;
     value = term[TERM_VALUE_LO +: 16];
-    numeric = (term[TERM_LT] && data < value) || (term[TERM_GT] && data > value)
-              || (term[TERM_EQ] && data == value);
+    relation = order(data, value);
+    numeric = (term[TERM_LT] && relation[2]) || (term[TERM_GT] && relation[1])
+              || (term[TERM_EQ] && relation[0]);
     bitmask = term[TERM_GT] ? ((data & value) == value) : ((data & value) != 16'd0);
     prefix = ((data ^ value) & prefix_mask) == 16'd0;
     if (!term[TERM_KIND]) begin
@@ -63,21 +85,19 @@ module fse_verifier
   assign rule_read = rule_cmd && !cmd_write;
 
   // last-level cut
-  logic         lookup;
-  logic         leaf;
-  logic [8:0]   window_start;
-  logic [1:0]   window_width;
-  logic [514:0] key_wide;
-  logic [3:0]   window_bits;
-  logic [3:0]   window_mask;
-  logic [7:0]   cut_index;
+  logic       lookup;
+  logic       leaf;
+  logic [2:0] window_start;
+  logic [1:0] window_width;
+  logic [3:0] window_bits;
+  logic [3:0] window_mask;
+  logic [7:0] cut_index;
 
   assign lookup = key_valid && enabled;
   assign leaf = node[NODE_LEAF];
-  assign window_start = node[NODE_START_LO +: 9];
+  assign window_start = node[NODE_START_LO +: 3];
   assign window_width = node[NODE_WIDTH_LO +: 2];
-  assign key_wide = {{(515 - KEY_W){1'b0}}, key};
-  assign window_bits = key_wide[{1'b0, window_start} +: 4];
+  assign window_bits = 4'(chunk >> window_start);
   assign window_mask = {window_width == 2'd3, window_width[1], window_width != 2'd0, 1'b1};
   assign cut_index = node[NODE_BASE_LO +: 8] + {4'd0, window_bits & window_mask};
 
@@ -184,18 +204,55 @@ module fse_verifier
     index_b_1 <= index_b;
   end
 
-  // stage 2L+2, rule words
+  // component views of the key at stage 2L+1
+  logic [15:0] view [32];
+  logic [7:0]  protocol;
+  logic        l4_present;
+  logic        port_allowed;
+  logic        tcp_allowed;
+  logic        icmp_allowed;
+
+  assign protocol = key[KEY_PROTO_LO +: 8];
+  assign l4_present = key[KEY_L4];
+  assign port_allowed = l4_present && (protocol == 8'd6 || protocol == 8'd17);
+  assign tcp_allowed = l4_present && protocol == 8'd6;
+  assign icmp_allowed = l4_present && protocol == (key[KEY_IPV6] ? 8'd58 : 8'd1);
+
+  always_comb begin
+    for (int code = 0; code < 32; code++) begin
+      view[code] = 16'd0;
+    end
+    for (int word = 0; word < 8; word++) begin
+      view[32'(COMP_DST_WORD0) + word] = key[KEY_DST_LO + 16 * word +: 16];
+      view[32'(COMP_SRC_WORD0) + word] = key[KEY_SRC_LO + 16 * word +: 16];
+    end
+    view[COMP_PROTOCOL] = {8'd0, protocol};
+    view[COMP_EITHER_PORT] = key[KEY_SPORT_LO +: 16];
+    view[COMP_DST_PORT] = key[KEY_DPORT_LO +: 16];
+    view[COMP_SRC_PORT] = key[KEY_SPORT_LO +: 16];
+    view[COMP_ICMP_TYPE] = {8'd0, key[KEY_ICMP_TYPE_LO +: 8]};
+    view[COMP_ICMP_CODE] = {8'd0, key[KEY_ICMP_CODE_LO +: 8]};
+    view[COMP_TCP_FLAGS] = {4'd0, key[KEY_TCP_FLAGS_LO +: 12]};
+    view[COMP_LENGTH] = key[KEY_LENGTH_LO +: 16];
+    view[COMP_DSCP] = {10'd0, key[KEY_DSCP_LO +: 6]};
+    view[COMP_FRAGMENT] = {12'd0, key[KEY_FRAG_LO +: 4]};
+    view[COMP_FLAGS] = {14'd0, key[KEY_L4], key[KEY_IPV6]};
+  end
+
+  // stage 2L+2, rule words and lane 0 term data
   logic              lookup_2;
   logic [1:0]        candidate_valid_2;
   logic              cmd_valid_2;
   logic              rule_read_2;
   logic              read_bank_2;
-  logic              clk_word_a_2;
-  logic              clk_word_b_2;
+  logic              clk_word_2 [2];
   logic              clk_index_2;
-  logic [RULE_W-1:0] word_a_2;
-  logic [RULE_W-1:0] word_b_2;
+  logic [RULE_W-1:0] read_word [2];
   logic [RULE_W-1:0] word_2 [2];
+  logic [15:0]       data_2 [2][TERMS];
+  logic [TERMS-1:0]  unused_2 [2];
+  logic [TERMS-1:0]  either_2 [2];
+  logic [TERMS-1:0]  allowed_2 [2];
   logic [7:0]        index_a_2;
   logic [7:0]        index_b_2;
 
@@ -221,14 +278,14 @@ module fse_verifier
     .clk         (clk),
     .enable      (candidate_valid_1[0] || (rule_read_1 && !read_bank_1)),
     .test_enable (scan_en),
-    .gated_clk   (clk_word_a_2)
+    .gated_clk   (clk_word_2[0])
   );
 
   fse_clock_gate u_gate_word_b_2 (
     .clk         (clk),
     .enable      (candidate_valid_1[1] || (rule_read_1 && read_bank_1)),
     .test_enable (scan_en),
-    .gated_clk   (clk_word_b_2)
+    .gated_clk   (clk_word_2[1])
   );
 
   fse_clock_gate u_gate_index_2 (
@@ -238,57 +295,64 @@ module fse_verifier
     .gated_clk   (clk_index_2)
   );
 
-  always_ff @(posedge clk_word_a_2) begin
-    word_a_2 <= read_a;
-  end
+  assign read_word[0] = read_a;
+  assign read_word[1] = read_b;
 
-  always_ff @(posedge clk_word_b_2) begin
-    word_b_2 <= read_b;
-  end
+  // each term's component is selected from the read word, so that stage 2L+3 holds only the
+  // compares. lane 1 differs only for the either-port code and takes the port at stage 2L+2.
+  for (genvar c = 0; c < 2; c++) begin : g_select
+    logic [RULE_W-1:0] word_q;
+    logic [15:0]       data_q [TERMS];
+    logic [TERMS-1:0]  unused_q;
+    logic [TERMS-1:0]  either_q;
+    logic [TERMS-1:0]  allowed_q;
 
-  assign word_2[0] = word_a_2;
-  assign word_2[1] = word_b_2;
+    for (genvar t = 0; t < TERMS; t++) begin : g_term
+      logic [4:0]  code;
+      logic [15:0] data;
+      logic        allowed;
+
+      assign code = read_word[c][TERM_W * t + TERM_COMP_LO +: 5];
+
+      always_comb begin
+        data = 16'd0;
+        for (int view_code = 1; view_code < 32'(COMP_FIRST_RESERVED); view_code++) begin
+          data = data | ({16{code == 5'(view_code)}} & view[view_code]);
+        end
+      end
+
+      always_comb begin
+        case (code)
+          COMP_EITHER_PORT, COMP_DST_PORT, COMP_SRC_PORT: allowed = port_allowed;
+          COMP_ICMP_TYPE, COMP_ICMP_CODE: allowed = icmp_allowed;
+          COMP_TCP_FLAGS: allowed = tcp_allowed;
+          default: allowed = code < COMP_FIRST_RESERVED;
+        endcase
+      end
+
+      always_ff @(posedge clk_word_2[c]) begin
+        data_q[t] <= data;
+        unused_q[t] <= code == COMP_UNUSED;
+        either_q[t] <= code == COMP_EITHER_PORT;
+        allowed_q[t] <= allowed;
+      end
+
+      assign data_2[c][t] = data_q[t];
+    end
+
+    always_ff @(posedge clk_word_2[c]) begin
+      word_q <= read_word[c];
+    end
+
+    assign word_2[c] = word_q;
+    assign unused_2[c] = unused_q;
+    assign either_2[c] = either_q;
+    assign allowed_2[c] = allowed_q;
+  end
 
   always_ff @(posedge clk_index_2) begin
     index_a_2 <= index_a_1;
     index_b_2 <= index_b_1;
-  end
-
-  // component views of the key
-  logic [15:0] view [32];
-  logic [15:0] dst_port;
-  logic [7:0]  protocol;
-  logic        l4_present;
-  logic        port_allowed;
-  logic        tcp_allowed;
-  logic        icmp_allowed;
-
-  assign dst_port = term_key[KEY_DPORT_LO +: 16];
-  assign protocol = term_key[KEY_PROTO_LO +: 8];
-  assign l4_present = term_key[KEY_L4];
-  assign port_allowed = l4_present && (protocol == 8'd6 || protocol == 8'd17);
-  assign tcp_allowed = l4_present && protocol == 8'd6;
-  assign icmp_allowed = l4_present && protocol == (term_key[KEY_IPV6] ? 8'd58 : 8'd1);
-
-  always_comb begin
-    for (int code = 0; code < 32; code++) begin
-      view[code] = 16'd0;
-    end
-    for (int word = 0; word < 8; word++) begin
-      view[32'(COMP_DST_WORD0) + word] = term_key[KEY_DST_LO + 16 * word +: 16];
-      view[32'(COMP_SRC_WORD0) + word] = term_key[KEY_SRC_LO + 16 * word +: 16];
-    end
-    view[COMP_PROTOCOL] = {8'd0, protocol};
-    view[COMP_EITHER_PORT] = term_key[KEY_SPORT_LO +: 16];
-    view[COMP_DST_PORT] = dst_port;
-    view[COMP_SRC_PORT] = term_key[KEY_SPORT_LO +: 16];
-    view[COMP_ICMP_TYPE] = {8'd0, term_key[KEY_ICMP_TYPE_LO +: 8]};
-    view[COMP_ICMP_CODE] = {8'd0, term_key[KEY_ICMP_CODE_LO +: 8]};
-    view[COMP_TCP_FLAGS] = {4'd0, term_key[KEY_TCP_FLAGS_LO +: 12]};
-    view[COMP_LENGTH] = term_key[KEY_LENGTH_LO +: 16];
-    view[COMP_DSCP] = {10'd0, term_key[KEY_DSCP_LO +: 6]};
-    view[COMP_FRAGMENT] = {12'd0, term_key[KEY_FRAG_LO +: 4]};
-    view[COMP_FLAGS] = {14'd0, term_key[KEY_L4], term_key[KEY_IPV6]};
   end
 
   // term evaluation and group boundaries
@@ -308,30 +372,30 @@ module fse_verifier
       logic [TERM_W-1:0] term;
       logic [15:0]       value;
       logic [15:0]       prefix_mask;
-      logic              allowed;
-      logic              either_port;
+      logic              compare_0;
+      logic              compare_1;
       logic              lane_0;
       logic              lane_1;
 
       assign term = word_2[c][TERM_W * t +: TERM_W];
       assign value = term[TERM_VALUE_LO +: 16];
       assign code[t] = term[TERM_COMP_LO +: 5];
-      assign prefix_mask = ~(value ^ (value - 16'd1));
       assign reserved[t] = code[t] >= COMP_FIRST_RESERVED;
-      assign either_port = code[t] == COMP_EITHER_PORT;
 
+      // bits above the lowest set bit of the value
       always_comb begin
-        case (code[t])
-          COMP_EITHER_PORT, COMP_DST_PORT, COMP_SRC_PORT: allowed = port_allowed;
-          COMP_ICMP_TYPE, COMP_ICMP_CODE: allowed = icmp_allowed;
-          COMP_TCP_FLAGS: allowed = tcp_allowed;
-          default: allowed = !reserved[t];
-        endcase
+        logic [15:0] spread;
+        spread = value;
+        for (int step = 1; step < 16; step = 2 * step) begin
+          spread = spread | (spread << step);
+        end
+        prefix_mask = spread << 1;
       end
 
-      // lane 1 differs only for the either-port code
-      assign lane_0 = code[t] == COMP_UNUSED || (allowed && term_compare(view[code[t]], term, prefix_mask));
-      assign lane_1 = either_port ? allowed && term_compare(dst_port, term, prefix_mask) : lane_0;
+      assign compare_0 = term_compare(data_2[c][t], term, prefix_mask);
+      assign compare_1 = term_compare(dst_port, term, prefix_mask);
+      assign lane_0 = unused_2[c][t] || (allowed_2[c][t] && compare_0);
+      assign lane_1 = either_2[c][t] ? allowed_2[c][t] && compare_1 : lane_0;
       assign result_0[c][t] = lane_0;
       assign result_1[c][t] = lane_1;
 

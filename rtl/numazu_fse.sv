@@ -34,6 +34,7 @@ module numazu_fse
   localparam int KEY_LAST = 2 * TREE_LEVELS + 2;
   localparam int CUT = 2 * TREE_LEVELS;
   localparam int RESPONDERS = TREE_LEVELS + 4;
+  localparam int CHUNK_W = 11;
 
   // chains are stitched after placement
   assign scan_out = '0;
@@ -67,6 +68,7 @@ module numazu_fse
   logic [KEY_W-1:0]    stage0_key;
   logic [HANDLE_W-1:0] stage0_handle;
   logic [NODE_W-1:0]   root;
+  logic [CHUNK_W-1:0]  root_chunk;
   logic                ctrl_enable;
   logic [3:0]          ctrl_k;
   logic                key_valid_at [0:LAST];
@@ -76,6 +78,7 @@ module numazu_fse
   logic [HANDLE_W-1:0] handle_at [0:LAST];
   logic [15:0]         length_at [0:LAST];
   logic [NODE_W-1:0]   node [0:TREE_LEVELS];
+  logic [CHUNK_W-1:0]  chunk [0:TREE_LEVELS];
 
   // lookup results at stage 2L+4
   logic                hit;
@@ -148,6 +151,7 @@ module numazu_fse
     .stage_key       (stage0_key),
     .stage_handle    (stage0_handle),
     .root            (root),
+    .root_chunk      (root_chunk),
     .ctrl_enable     (ctrl_enable),
     .ctrl_k          (ctrl_k),
     .rsp_valid       (unit_rsp_valid[0]),
@@ -175,6 +179,7 @@ module numazu_fse
 
   // tree walk
   assign node[0] = root;
+  assign chunk[0] = root_chunk;
 
   for (genvar n = 1; n <= TREE_LEVELS; n++) begin : g_level
     fse_tree_stage #(
@@ -187,9 +192,11 @@ module numazu_fse
       .cmd_data  (cmd_data[NODE_W-1:0]),
       .key_valid (key_valid_at[2*n-2]),
       .cmd_valid (cmd_valid_at[2*n-2]),
-      .key       (key_at[2*n-2]),
+      .chunk_in  (chunk[n-1]),
       .node_in   (node[n-1]),
+      .key       (key_at[2*n-1]),
       .node_out  (node[n]),
+      .chunk_out (chunk[n]),
       .rsp_valid (unit_rsp_valid[n]),
       .rsp_data  (unit_rsp_data[n])
     );
@@ -207,8 +214,9 @@ module numazu_fse
     .enabled   (enabled_at[CUT]),
     .cmd_valid (cmd_valid_at[CUT]),
     .node      (node[TREE_LEVELS]),
-    .key       (key_at[CUT]),
-    .term_key  (key_at[KEY_LAST]),
+    .chunk     (chunk[TREE_LEVELS]),
+    .key       (key_at[CUT+1]),
+    .dst_port  (key_at[KEY_LAST][KEY_DPORT_LO +: 16]),
     .hit       (hit),
     .rule      (rule),
     .action    (action),
