@@ -248,13 +248,14 @@ TREE_LEVELS.
    * - 2n - 1, 2n
      - 1 to 10
      - level n index into its SRAM, level n node registered (a leaf is
-       carried down)
+       carried down) with the 11-bit key chunk for the next select
    * - 2L + 1
      - 11
      - rule indices into the four rule SRAMs
    * - 2L + 2
      - 12
-     - both rule words registered (512 flops)
+     - both rule words registered (512 flops), with each term's component
+       data and gate flags
    * - 2L + 3
      - 13
      - 16 term results registered (two lanes of eight)
@@ -401,12 +402,22 @@ budgets that use them are estimates.
      - (943 - 30 - 110 - 55) / 1.05
      - 710 ps (estimate)
 
-The window select is a 352-to-1 multiplexer for each window bit, about nine
-mux levels, followed by an 8-bit add. A term evaluation is a component
-multiplexer and a 16-bit compare. The key is the most loaded bus and fans out
-to L + 1 window selects (six at five levels), so it is re-registered at every
-stage beside the tree stage that reads it, and each stage's select is placed
-next to its SRAM's channel. At most 32% of cells may be SLVT.
+A window select taken whole is a 352-to-1 multiplexer for each window bit,
+about nine mux levels, followed by an 8-bit add, and a term evaluation is a
+28-way component multiplexer and a 16-bit compare. Neither fits behind a
+select field that fans out to the whole multiplexer in the same stage (the
+placed run at five levels missed by 132 and 112 ps). Both are therefore split
+at the SRAM-to-flop stage before them, which otherwise holds only the leaf
+carry and the register. The stage that registers a node also registers the 11
+key bits from bit 8 x start[8:3] (a 44-way multiplexer of key chunks), so the
+next select is an 8-way multiplexer, the width mask and the add. The root has
+no SRAM stage before it, but it changes only by command, so its start field is
+decoded to a one-hot when it is written. The verifier registers each term's
+component data beside the rule word, so the term stage holds only the
+compares. The key is the most loaded bus and fans out to L + 1 window selects
+(six at five levels), so it is re-registered at every stage beside the tree
+stage that reads it, and each stage's select is placed next to its SRAM's
+channel. At most 32% of cells may be SLVT.
 
 Floorplan
 ---------
@@ -635,7 +646,8 @@ runs, selected by plusarg, that take under 40 seconds in all.
    * - ``+test=root_swap``
      - root rewritten leaf to internal and cut to cut, a key every cycle
    * - ``+test=directed``
-     - leaves at every level, cuts at the last level, windows at and past
+     - leaves at every level, cuts at the last level, windows at every bit
+       offset within a byte at every level and past
        bit 351, term operators, the example rule and its boundary keys, port
        lanes, protocol gating, fragments, ties, misses, table errors, lookup
        enable, rule writes returning the counter, rate zero, k = 0 to 5

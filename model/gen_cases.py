@@ -743,7 +743,7 @@ def gen_directed():
         for key in keys:
             handle[0] += 1
             items.append((handle[0], key))
-        case.keys(items, gap=gap, start=case.now + 4)
+        return case.keys(items, gap=gap, start=case.now + 4)
 
     tcp = dict(protocol=6, l4=1)
 
@@ -812,6 +812,34 @@ def gen_directed():
     for start in (348, 349, 350, 351, 352, 353, 400, 511):
         case.node(0, make_cut(start, 4, 32))
         send(top_keys)
+
+    # window at every bit offset in a byte, at the root, every level and the cut
+    for w in range(16):
+        case.rule(200 + w, make_rule([], precedence=2, redirect=1, target=0x700 + w))
+        case.rule(456 + w, make_rule([], precedence=1 + 2 * (w & 1), redirect=1, target=0x710 + w))
+    for level in range(1, LEVELS + 1):
+        for w in range(16):
+            case.node(level, 128 + w, make_leaf(200 + w, None))
+    for level in range(LEVELS + 1):
+        # a start of 352 or more reads zero, so these nodes lead straight down to the level under test
+        path = 208 + level
+        for upper in range(1, level):
+            case.node(upper, path, make_cut(400, 1, path))
+        if level:
+            case.node(0, make_cut(400, 1, path))
+        base = 200 if level == LEVELS else 128
+        # offsets 5 to 7 take window bits from the next byte, and the narrow windows there must
+        # ignore the changing bits above them
+        for offset, width in [(offset, 4) for offset in range(8)] + [(5, 1), (6, 2), (7, 3)]:
+            start = 8 * rng.randrange((KEY_BITS - 4 - offset) // 8 + 1) + offset
+            node = make_cut(start, width, base)
+            if level:
+                case.node(level, path, node)
+            else:
+                case.node(0, node)
+            background = rng.getrandbits(KEY_BITS) & ~(0xF << start)
+            results = send([background | (w << start) for w in range(16)])
+            assert len(set(result >> 16 for result in results)) == 1 << width, (level, start, width)
 
     # the standard's example rule, boundaries on both addresses and the either-port list
     example = make_rule([make_term(2, 0xC000, eq=1), make_term(1, 0x0280, bitmask=1, eq=1),
