@@ -1,0 +1,6 @@
+run,commit,tree_levels,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct,record
+place_tree4,ce9d469,4,3_3_place_gp,-39.3,-370,,,,,53.3,place_tree4.rst
+place_tree5,f543eae,5,3_3_place_gp,-131.9,-4807,,,,6128,53.8,place_tree5.rst
+place_tree5_split,0c903f5,5,3_3_place_gp,-161.5,-1837,,,,5736,,place_tree5_split.rst
+place_tree5_split,0c903f5,5,3_5_place_dp,-79.2,-146,,,,,,place_tree5_split.rst
+place_tree5_split,0c903f5,5,3_6_place_repair_timing,19.6,0,,,,,53.4,place_tree5_split.rst
