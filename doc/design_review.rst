@@ -8,10 +8,11 @@ review's findings. Rows 15 to 20 come from a second review of the revised
 plan, made the same way. Every fix is in the Numazu-FSE Specification or the
 Numazu-FSE Interface.
 
-The layout and drop runs named below (the placement timing run, the routed
-signoff run, the ir check at both bump maps and the floorplan check) are not
-yet done, so the rows that rest on them are still open. Testbench runs are
-named by their plusarg.
+The placement timing run is the run record "Placement after the select
+split", in which no path of the policer met less than zero slack at SS. The
+floorplan check has run on that placement. The routed signoff run and the ir
+check at both bump maps are not yet done, so the rows that rest on them are
+still open. Testbench runs are named by their plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -78,8 +79,8 @@ named by their plusarg.
      - Elapsed ticks in one stage, the multiply over the next two, token write
        and result at edge 2L + 9. Latency is 2L + 9, and four policer updates
        are forwarded.
-     - test=power_virus (latency 19 at five levels), test=back_to_back, placement timing run
-       (slow corner), the last not yet done
+     - test=power_virus (latency 19 at five levels), test=back_to_back,
+       placement timing run (slow corner)
    * - 7. Register-file hot spot
      - Five register files drawing 15 mW at 1.25 times in about 1,400 um2,
        within one VDD bump's area, gave about 6% drop, or 3.3% with two
@@ -135,15 +136,15 @@ named by their plusarg.
      - minor
      - Channels sized from pin counts and hold buffers. The outline is taken
        from the area after the scan swap, with taps.
-     - floorplan check (not yet done), routed signoff run (not yet done)
+     - floorplan check (53.4% at placement), routed signoff run (not yet
+       done)
    * - 14. Policer loop in series
      - Select, add, clamp, compare and subtract in series took about 1,000 ps
        at SS with every cell SLVT.
      - minor
      - min(tokens + refill, burst) computed beside tokens + refill - length
        in carry-save form, with the verdict from the sign bits.
-     - test=back_to_back, placement timing run (slow corner), the last not yet
-       done
+     - test=back_to_back, placement timing run (slow corner)
    * - 15. Terms of the wrong protocol
      - ICMP, port and TCP-flag terms matched packets of another protocol on
        whatever the parser left in those key fields, for example a TCP-flag

@@ -429,23 +429,35 @@ repair come on top, at about 8 to 10 points.
 
 .. list-table:: Core size
    :header-rows: 1
-   :widths: 60 40
+   :widths: 52 24 24
 
    * - Item
-     - Planned
-   * - standard cells after the scan swap (about 480 um2 over synthesis) and
-       taps
-     - about 7,700 um2
+     - Plan
+     - Synthesis at five levels
+   * - standard cells after the scan swap
+     - about 7,500 um2
+     - 5,736 um2
+   * - taps (an endcap at each row end and one every 25 um)
+     - about 200 um2
+     - 163 um2
    * - macros
-     - 9,785 um2
-   * - core area, (7,700 + 9,785) / 0.53
+     - 9,785 um2 (13)
+     - 10,487 um2 (14)
+   * - core area, the sum over 0.53
      - about 33,000 um2
-   * - height, sqrt(33,000 / 1.6), and width, 1.6 times the height
+     - 30,935 um2
+   * - core, with a 2.16 um margin to the die
      - about 144 x 230 um
+     - 223.776 x 138.240 um
+   * - die
+     -
+     - 228.096 x 142.560 um
 
-The outline script takes the cell area from the first synthesis, swaps each
-flop for its scan twin, adds the taps and solves for the core. The figure
-fixed at RTL freeze is recorded in the project's run records.
+The outline script takes the cell area from the synthesized netlist, swaps
+each flop for its scan twin, adds the taps and solves for a die of aspect 1.6
+whose core holds them at 53%. The figures above come from commit 0c903f5
+(runs record "Placement after the select split"). The outline is fixed at RTL
+freeze.
 
 Macros are placed by data flow, with each pair facing (MY and R0) so that
 they share one pin channel.
