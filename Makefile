@@ -17,12 +17,17 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
 	VERILOG_FILES="$(abspath $(RTL))"
 
-.PHONY: all test synth floorplan place check-place check-floorplan bumps early ci clean
+.PHONY: all test synth floorplan place scan cts grt route final gds check-place check-floorplan bumps early ci clean
+.PHONY: signoff signoff-shifted signoff-own flush image xcheck
 
-all: place
+all: gds
 
 test:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES)
+
+# four-state simulation: no control output unknown after reset
+xcheck:
+	bash tests/xcheck/run.sh
 
 # synthesis
 $(RESULTS)/1_2_yosys.v: $(RTL) flow/config.mk
@@ -60,6 +65,81 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/3_2_place_iop.odb flow/place.tcl
 	$(ORFS) do-3_3_place_gp
 
 place: $(RESULTS)/3_3_place_gp.odb
+
+# scan chains, stitched by location ahead of the placement repair
+$(RESULTS)/3_4_place_resized.odb: $(RESULTS)/3_3_place_gp.odb flow/scan_stitch.tcl flow/clock.mk
+	$(ORFS) do-3_4_place_resized
+
+$(RESULTS)/3_4_scan.v: $(RESULTS)/3_4_place_resized.odb
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_4_place_resized.odb
+	$(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
+
+scan: $(RESULTS)/3_place.odb
+
+# clock tree and timing repair
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl flow/repair.tcl flow/sdc/func.sdc
+	$(ORFS) do-4_1_cts do-4_cts
+
+cts: $(RESULTS)/4_cts.odb
+
+# routing
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/route.mk flow/route.tcl
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+grt: $(RESULTS)/5_1_grt.odb
+
+route: $(RESULTS)/5_route.odb
+
+# final database, netlist and stream-out
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+final: $(RESULTS)/6_final.odb
+
+gds: $(RESULTS)/6_final.gds
+
+# own measurements and the chain flush, on the final database
+OWN := $(abspath $(BUILD))/own
+MEASURE = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/measure/$(1).tcl RUN_LOG_NAME_STEM=measure_$(2) MEASURE_ODB=$(abspath $(RESULTS))/$(3).odb
+
+$(RESULTS)/6_final.v: $(RESULTS)/6_final.odb
+
+flush: $(RESULTS)/6_final.v
+	tests/scan/flush.sh $<
+
+signoff-own: $(RESULTS)/6_final.gds
+	mkdir -p $(OWN)
+	$(call MEASURE,vt_share,vt_share,6_final)
+	$(call MEASURE,utilization,utilization_place,3_place)
+	$(call MEASURE,utilization,utilization_final,6_final)
+	for mode in func shift; do \
+	  $(call MEASURE,clock_tree,clock_tree_$$mode,6_final) MEASURE_SDC=$(CURDIR)/flow/sdc/$$mode.sdc \
+	    MEASURE_SPEF=$(abspath $(RESULTS))/6_final.spef MEASURE_OUT=$(OWN)/clock_tree_$$mode.txt; \
+	done
+	tests/scan/flush.sh $(RESULTS)/6_final.v
+
+# sign-off from the sources: the whole run, then the power and drop checks on the shifted bump map
+signoff: $(RESULTS)/6_final.gds signoff-own
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD)
+
+signoff-shifted: $(RESULTS)/6_final.gds
+	signoff run signoff/$(DESIGN).toml --only power,ir -D bumps=shifted -D build=$(BUILD) --out build/signoff/$(DESIGN).shifted
+
+# the README's picture of the placed database; the GUI needs a display, so a virtual one is used without one
+IMAGE_ODB ?= $(RESULTS)/3_place.odb
+image: $(IMAGE_ODB) flow/image.tcl flow/image_view.tcl
+	$(if $(DISPLAY),,xvfb-run -a) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/image.tcl RUN_LOG_NAME_STEM=image \
+	  IMAGE_ODB=$(abspath $(IMAGE_ODB)) IMAGE_PNG=$(CURDIR)/runs/layout.png
 
 # checks on the placed database
 check-place: $(RESULTS)/3_3_place_gp.odb

@@ -22,3 +22,5 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)setup.tcl
 
 
 include $(FLOW_DIR)layout.mk
+include $(FLOW_DIR)clock.mk
+include $(FLOW_DIR)route.mk

@@ -1,14 +1,16 @@
 include = ["signoff/numazu_fse.limits.toml", "signoff/bumps_${bumps}.toml"]
 design = "design.json"
 
-# bump map: "nominal" has a bump 25 um from the lower-left corner in x and y, "shifted" moves it by half a pitch
+# bump map: "nominal" has a bump 25 um from the lower-left corner in x and y, "shifted" moves it by half a pitch;
+# build is the flow's work folder
 [vars]
 bumps = "nominal"
+build = "build/numazu_fse"
 
 [files]
-synth = "build/numazu_fse/results/asap7/numazu_fse/base/1_2_yosys.v"
-odb = "build/numazu_fse/results/asap7/numazu_fse/base/6_final.odb"
-gds = "build/numazu_fse/results/asap7/numazu_fse/base/6_final.gds"
+synth = "${build}/results/asap7/numazu_fse/base/1_2_yosys.v"
+odb = "${build}/results/asap7/numazu_fse/base/6_final.odb"
+gds = "${build}/results/asap7/numazu_fse/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -63,6 +65,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops and stitched into chains after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from the core domain to the register domain"
 
 [[crossing]]
 scheme = "reset"

@@ -1,0 +1,20 @@
+# scan
+export PRE_RESIZE_TCL = $(FLOW_DIR)scan_stitch.tcl
+
+# corners: repair sees the slow corner for setup and the fast one for hold; the SRAMs have their typical view in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 30
+
+# timing repair after the tree, against port budgets taken from it
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)repair.tcl
+export FLOW_SDC = $(FLOW_DIR)sdc/func.sdc
+# the SRAM inputs need 50 ps of hold from a typical view alone, so hold is repaired with room to spare
+export HOLD_SLACK_MARGIN = 15

@@ -1,0 +1,2 @@
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)route.tcl
