@@ -840,6 +840,19 @@ def gen_directed():
             background = rng.getrandbits(KEY_BITS) & ~(0xF << start)
             results = send([background | (w << start) for w in range(16)])
             assert len(set(result >> 16 for result in results)) == 1 << width, (level, start, width)
+        # the top window bit at offset 7 of every byte, where it comes from the next byte
+        for byte in range((KEY_BITS + 7) // 8):
+            start = 8 * byte + 7
+            node = make_cut(start, 4, base)
+            if level:
+                case.node(level, path, node)
+            else:
+                case.node(0, node)
+            mask = (1 << KEY_BITS) - 1
+            background = rng.getrandbits(KEY_BITS) & ~(0xF << start) & mask
+            results = send([(background | (w << start)) & mask for w in (1, 9)])
+            if start + 3 < KEY_BITS:
+                assert results[0] >> 16 != results[1] >> 16, (level, start)
 
     # the standard's example rule, boundaries on both addresses and the either-port list
     example = make_rule([make_term(2, 0xC000, eq=1), make_term(1, 0x0280, bitmask=1, eq=1),

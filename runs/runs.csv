@@ -4,3 +4,6 @@ place_tree5,f543eae,5,3_3_place_gp,-131.9,-4807,,,,6128,53.8,place_tree5.rst
 place_tree5_split,0c903f5,5,3_3_place_gp,-161.5,-1837,,,,5736,,place_tree5_split.rst
 place_tree5_split,0c903f5,5,3_5_place_dp,-79.2,-146,,,,,,place_tree5_split.rst
 place_tree5_split,0c903f5,5,3_6_place_repair_timing,19.6,0,,,,,53.4,place_tree5_split.rst
+backend_trial,f543eae,5,4_1_cts,-9.5,-17.2,-31.7,,,,57.4,backend_trial.rst
+backend_trial,f543eae,5,5_1_grt,,,,0,,,,backend_trial.rst
+backend_trial,0c903f5,5,4_1_cts (stopped: RSZ-0060),,,-112.8,,,,,backend_trial.rst
