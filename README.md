@@ -20,29 +20,34 @@ edge and result pins on the east edge.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| throughput | 1,060 M lookups/s | 1000 keys per 1,000 cycles at 943 ps (1,060 M/s) | bench, power_virus |
-| latency | at most 2L + 11 = 21 cycles | 19 cycles | bench, power_virus |
+| throughput | 1,060 M lookups/s | 1000 keys per 1,000 cycles at 943 ps (1,060 M/s) | bench power_virus, fdeead8 |
+| latency | at most 2L + 11 = 21 cycles | 19 cycles | bench power_virus, fdeead8 |
 | cells | about 48,000 | 36,806 after synthesis, 38,182 placed | place_tree5_split, 0c903f5 |
 | setup at SS, placed | within about 5% of 943 ps | WNS +19.6 ps after placement repair (-79.2 ps before it), ideal clocks | place_tree5_split, 0c903f5 |
 | utilization at placement | 53% | 53.0% planned, 53.4% placed | place_tree5_split, 0c903f5 |
 | aspect ratio | 1.6 | die 228.096 x 142.560 um (1.6) | place_tree5_split, 0c903f5 |
 | SLVT share | at most 32% | 6.0% placed | place_tree5_split, 0c903f5 |
-| hold at SS and FF | met | not run yet | |
+| hold at SS and FF | met | -31.7 ps at FF after the clock tree (placement parasitics), earlier netlist | backend_trial, f543eae |
 | static IR drop | 2.4% at the workload's power | not run yet | |
 
-The design is not signed off: no routed database exists yet, so timing after the clock
-tree, hold, drop, DRC and LVS have no figure. The run records in `runs/` give each figure
-with the commit it came from.
+The design is not signed off. No routed database exists yet, so timing with extracted
+parasitics, hold, clock slew, drop, DRC and LVS have no figure from a routed run. SRAM timing
+rests on the kit's typical-only view with a 10% derate, so every slack figure through an SRAM
+is an estimate. The run records in `runs/` give each figure with the commit it came from.
 
 ## Status
 
-Closed: the specification (`doc/`), the reference model, the RTL at full size, the
-testbench with twelve runs, and signoff's lock, design, bench, coverage and mutant checks;
-constraints for the `func` and `shift` modes; the floorplan, power grid, scan swap and
-timing-driven global placement, with signoff's early checks passing on the placed
-database.
+Closed: the specification (`doc/`), the reference model, the RTL at full size with
+TREE_LEVELS 5, the testbench with twelve runs, and signoff's lock, design, bench, coverage and
+mutant checks; the four-state check; constraints for the `func` and `shift` modes; the
+floorplan, power grid, scan swap and placement, with setup met at SS after placement repair
+and signoff's early checks passing on the placed database.
 
-Open: scan chain stitching, the clock tree, routing, GDS and a whole signoff run.
+In progress: the back end. Scan stitching into 16 chains with a lockup latch, the chain flush
+simulation, the clock tree and global route have run once (`runs/backend_trial.rst`); the
+SRAM clocks arrive late on the register tree, which makes hold repair run away, `scan_en` is
+not yet buffered and two clock leaves exceed the 60 ps slew limit at the typical corner.
+Detailed routing, GDS, the drop analysis and a whole signoff run are open.
 
 ## Use
 
@@ -55,9 +60,12 @@ The test command, which CI runs:
     make test
 
 It runs `signoff run signoff/numazu_fse.toml --only lock,design,bench,coverage,mutants`.
-Other targets: `make synth`, `make floorplan`, `make place`, `make check-place`,
-`make check-floorplan`. CI (`.ci/run`) runs the test command, the flow through global
-placement with its checks, and signoff's early checks on the placed database.
+Other targets: `make xcheck` (four-state check), `make synth`, `make floorplan`,
+`make place`, `make check-place`, `make check-floorplan`, `make image`, and the back-end
+stages `make scan`, `make cts`, `make grt`, `make route`, `make gds`, `make flush`,
+`make signoff`. CI (`.ci/run`) runs the test command, the four-state check, the flow through
+global placement with its checks, and signoff's early checks on the placed database; it took
+8 minutes on this machine.
 
 ## Layout of the repository
 
