@@ -606,8 +606,10 @@ to cells that have a scan twin and swapped to SDFH cells on the database, and
 chains are stitched by location. Chains are ordered by clock domain, with at
 most one change of domain per chain and a lockup latch (``DLLx1``) there. No
 chain ends on a synchronizer's first stage. Clock gates are ``ICGx1`` cells
-behind ``fse_clock_gate``, with SE on ``scan_en``. The scan ports are declared
-in the RTL, with the outputs tied low until insertion.
+behind ``fse_clock_gate``, with SE on ``scan_en``. The flow resizes them to
+``ICGx4`` ahead of the clock tree, because a 1x gate took 12 to 40 ps to drive
+its branch. The scan ports are declared in the RTL, with the outputs tied low
+until insertion.
 
 .. list-table:: Shift-mode port budgets
    :header-rows: 1

@@ -1,3 +1,13 @@
+# clock gates at four times the drive: an ICGx1 took 12 to 40 ps at the fast corner to drive its branch's root
+# buffer, however far the tree builder put it, which left whole gated branches late; detailed placement after
+# the tree makes room for the wider cell
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster $gate_master
+  }
+}
+
 # the tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the registers, so their
 # clock pins leave the clock nets here and join the register tree once it is built
 set ::sram_clock_pins {}

@@ -200,3 +200,7 @@ global_connect
 utl::info FLW 963 "scan: $total flops in $chains chains of $base to [expr {$base + ($extra > 0)}], $latches lockup latches"
 
 write_verilog -remove_cells [find_physical_only_masters] $::env(RESULTS_DIR)/3_4_scan.v
+
+# the SDC holds scan_en at 0, and the placement repair leaves a constant net unbuffered, so the case is lifted
+# here to give scan_en its buffer tree; the stage after placement reads the SDC again
+unset_case_analysis [get_ports scan_en]

@@ -7,3 +7,5 @@ place_tree5_split,0c903f5,5,3_6_place_repair_timing,19.6,0,,,,,53.4,place_tree5_
 backend_trial,f543eae,5,4_1_cts,-9.5,-17.2,-31.7,,,,57.4,backend_trial.rst
 backend_trial,f543eae,5,5_1_grt,,,,0,,,,backend_trial.rst
 backend_trial,0c903f5,5,4_1_cts (stopped: RSZ-0060),,,-112.8,,,,,backend_trial.rst
+backend_cts_fix,0c903f5,5,4_1_cts,-0.9,-0.9,-6.3,,,,56.7,backend_cts_fix.rst
+backend_cts_fix,0c903f5,5,5_1_grt (stopped in hold repair),0.05,,-136,0,,,,backend_cts_fix.rst
