@@ -27,7 +27,7 @@ edge and result pins on the east edge.
 | utilization at placement | 53% | 53.0% planned, 53.4% placed | place_tree5_split, 0c903f5 |
 | aspect ratio | 1.6 | die 228.096 x 142.560 um (1.6) | place_tree5_split, 0c903f5 |
 | SLVT share | at most 32% | 6.0% placed | place_tree5_split, 0c903f5 |
-| hold at SS and FF | met | -31.7 ps at FF after the clock tree (placement parasitics), earlier netlist | backend_trial, f543eae |
+| hold at SS and FF | met | +20.1 ps at SS, -6.3 ps at FF after the clock tree (placement parasitics); -136 ps at global route | backend_cts_fix, 87c710d |
 | static IR drop | 2.4% at the workload's power | not run yet | |
 
 The design is not signed off. No routed database exists yet, so timing with extracted
@@ -44,10 +44,11 @@ floorplan, power grid, scan swap and placement, with setup met at SS after place
 and signoff's early checks passing on the placed database.
 
 In progress: the back end. Scan stitching into 16 chains with a lockup latch, the chain flush
-simulation, the clock tree and global route have run once (`runs/backend_trial.rst`); the
-SRAM clocks arrive late on the register tree, which makes hold repair run away, `scan_en` is
-not yet buffered and two clock leaves exceed the 60 ps slew limit at the typical corner.
-Detailed routing, GDS, the drop analysis and a whole signoff run are open.
+simulation, the clock tree and global route have run (`runs/backend_trial.rst`,
+`runs/backend_cts_fix.rst`). After the tree, setup and hold are within a few ps at SS and FF
+and the clock slew is within 60 ps at typical, but the tree is balanced against placement
+estimates, and with global-route parasitics hold repair stalls at -136 ps. Detailed routing,
+GDS, the drop analysis and a whole signoff run are open.
 
 ## Use
 
