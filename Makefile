@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	VERILOG_FILES="$(abspath $(RTL))"
 
 .PHONY: all test synth floorplan place scan cts grt route final gds check-place check-floorplan bumps early ci clean
-.PHONY: signoff signoff-shifted signoff-own flush image xcheck
+.PHONY: signoff signoff-shifted signoff-own own-bad flush image xcheck
 
 all: gds
 
@@ -117,7 +117,7 @@ $(RESULTS)/6_final.v: $(RESULTS)/6_final.odb
 flush: $(RESULTS)/6_final.v
 	tests/scan/flush.sh $<
 
-signoff-own: $(RESULTS)/6_final.gds
+signoff-own: $(RESULTS)/6_final.gds own-bad
 	mkdir -p $(OWN)
 	$(call MEASURE,vt_share,vt_share,6_final)
 	$(call MEASURE,utilization,utilization_place,3_place)
@@ -127,6 +127,25 @@ signoff-own: $(RESULTS)/6_final.gds
 	    MEASURE_SPEF=$(abspath $(RESULTS))/6_final.spef MEASURE_OUT=$(OWN)/clock_tree_$$mode.txt; \
 	done
 	tests/scan/flush.sh $(RESULTS)/6_final.v
+
+# each own measurement on a copy of a database with one defect: the measurement must print FAIL and exit non-zero
+BAD_FROM ?= 6_final
+BAD_KINDS ?= slvt unplaced crowded port
+LOGS := $(abspath $(BUILD))/logs/asap7/$(DESIGN)/base
+
+own-bad: $(RESULTS)/$(BAD_FROM).odb tests/own/bad_input.tcl
+	mkdir -p $(OWN)/bad
+	for kind in $(BAD_KINDS); do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/own/bad_input.tcl RUN_LOG_NAME_STEM=bad_input_$$kind \
+	    MEASURE_ODB=$(abspath $<) BAD_KIND=$$kind BAD_ODB=$(OWN)/bad/$$kind.odb; \
+	  case $$kind in slvt) script=vt_share;; unplaced|crowded) script=utilization;; port) script=clock_tree;; esac; \
+	  if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/measure/$$script.tcl RUN_LOG_NAME_STEM=bad_measure_$$kind \
+	      MEASURE_ODB=$(OWN)/bad/$$kind.odb MEASURE_SDC=$(CURDIR)/flow/sdc/func.sdc MEASURE_OUT=$(OWN)/bad/$$kind.txt; then \
+	    echo "FAIL: $$script passed the $$kind defect"; exit 1; \
+	  fi; \
+	  grep -q '^FAIL: ' $(LOGS)/bad_measure_$$kind.log || { echo "FAIL: $$script stopped on the $$kind defect without a FAIL line"; exit 1; }; \
+	  echo "$$script rejects the $$kind defect: $$(grep -m1 '^FAIL: ' $(LOGS)/bad_measure_$$kind.log)"; \
+	done
 
 # sign-off from the sources: the whole run, then the power and drop checks on the shifted bump map
 signoff: $(RESULTS)/6_final.gds signoff-own

@@ -1,0 +1,51 @@
+# Writes a copy of a database with one defect that an own measurement must reject:
+#   slvt      every standard cell swapped for its SLVT twin (flow/measure/vt_share.tcl)
+#   unplaced  one standard cell left unplaced (flow/measure/utilization.tcl)
+#   crowded   the core shrunk to three fifths of its height (flow/measure/utilization.tcl)
+#   port      one register's clock pin moved onto the clock port's net (flow/measure/clock_tree.tcl)
+read_db $::env(MEASURE_ODB)
+set db [ord::get_db]
+set block [ord::get_db_block]
+set kind $::env(BAD_KIND)
+set done 0
+switch $kind {
+  slvt {
+    foreach inst [$block getInsts] {
+      set name [[$inst getMaster] getName]
+      if {[regexp {^(.*)_ASAP7_75t_(L|R)$} $name -> base flavour]} {
+        set twin [$db findMaster ${base}_ASAP7_75t_SL]
+        if {$twin ne "NULL"} { $inst swapMaster $twin; incr done }
+      }
+    }
+  }
+  unplaced {
+    foreach inst [$block getInsts] {
+      if {[string match DFF* [[$inst getMaster] getName]] || [string match SDF* [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus NONE
+        incr done
+        break
+      }
+    }
+  }
+  crowded {
+    set core [$block getCoreArea]
+    $block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMin] + [$core dy] * 3 / 5}]]
+    incr done
+  }
+  port {
+    set port_net [[$block findBTerm clk_core] getNet]
+    foreach inst [$block getInsts] {
+      if {![string match SDF* [[$inst getMaster] getName]]} continue
+      set clock [$inst findITerm CLK]
+      if {[$clock getNet] eq "NULL" || [$clock getNet] eq $port_net} continue
+      $clock disconnect
+      $clock connect $port_net
+      incr done
+      break
+    }
+  }
+  default { error "unknown defect $kind" }
+}
+if {!$done} { error "defect $kind found nothing to change" }
+puts "bad input $kind: $done changes"
+write_db $::env(BAD_ODB)
