@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	VERILOG_FILES="$(abspath $(RTL))"
 
 .PHONY: all test synth floorplan place scan cts grt route final gds check-place check-floorplan bumps early ci clean
-.PHONY: signoff signoff-shifted signoff-own own-bad flush image xcheck
+.PHONY: signoff signoff-shifted signoff-own own-bad ir-map flush image xcheck
 
 all: gds
 
@@ -147,12 +147,24 @@ own-bad: $(RESULTS)/$(BAD_FROM).odb tests/own/bad_input.tcl
 	  echo "$$script rejects the $$kind defect: $$(grep -m1 '^FAIL: ' $(LOGS)/bad_measure_$$kind.log)"; \
 	done
 
+# the drop that signoff's ir check wrote, drawn over the die with the macro outlines
+IR_DIR ?= build/signoff/$(DESIGN)/ir
+IR_MAP ?= runs/ir_map.png
+ir-map: $(RESULTS)/6_final.odb flow/macros.tcl flow/voltage_map.py
+	mkdir -p $(OWN)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/macros.tcl RUN_LOG_NAME_STEM=macros MEASURE_ODB=$(abspath $<) MACROS_OUT=$(OWN)/macros.tsv
+	python3 flow/voltage_map.py --net VDD=0.7:$(IR_DIR)/VDD.voltage.csv --net VSS=0:$(IR_DIR)/VSS.voltage.csv \
+	  --macros $(OWN)/macros.tsv --out $(IR_MAP)
+
 # sign-off from the sources: the whole run, then the power and drop checks on the shifted bump map
 signoff: $(RESULTS)/6_final.gds signoff-own
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD)
+	status=0; signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(NUM_CORES) || status=$$?; \
+	  $(MAKE) --no-print-directory ir-map; exit $$status
 
 signoff-shifted: $(RESULTS)/6_final.gds
-	signoff run signoff/$(DESIGN).toml --only power,ir -D bumps=shifted -D build=$(BUILD) --out build/signoff/$(DESIGN).shifted
+	status=0; signoff run signoff/$(DESIGN).toml --only power,ir -D bumps=shifted -D build=$(BUILD) -j $(NUM_CORES) \
+	  --out build/signoff/$(DESIGN).shifted || status=$$?; \
+	  $(MAKE) --no-print-directory ir-map IR_DIR=build/signoff/$(DESIGN).shifted/ir IR_MAP=runs/ir_map_shifted.png; exit $$status
 
 # the README's picture of the placed database; the GUI needs a display, so a virtual one is used without one
 IMAGE_ODB ?= $(RESULTS)/3_place.odb
