@@ -231,6 +231,9 @@ class FseModel:
         self.rules = [0] * 512
         self.counters = [0] * 512
         self.policers = [0] * 64
+        # the tables hold no defined value until written; the generator uses this to write every rule a key reaches
+        self.rule_written = [False] * 512
+        self.unwritten_rule_reads = set()
         self.reset_core()
 
     def reset_core(self):
@@ -275,6 +278,8 @@ class FseModel:
         a, b = self.candidates(key)
         winner = None
         for rule_index in ((a,) if a is not None else ()) + ((256 + b,) if b is not None else ()):
+            if not self.rule_written[rule_index]:
+                self.unwritten_rule_reads.add(rule_index)
             match, error = rule_match(self.rules[rule_index], key)
             if error:
                 self.table_error = 1
@@ -359,6 +364,7 @@ class FseModel:
             if write:
                 old = self.counters[index]
                 self.rules[index] = window & ((1 << 256) - 1)
+                self.rule_written[index] = True
                 self.counters[index] = 0
                 return old
             response = self.rules[index]

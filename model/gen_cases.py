@@ -79,6 +79,11 @@ class Case:
         self.counter_known = [False] * 512
         self.reached = [0] * (LEVELS + 2)
         self.notes = []
+        # rules that a first pass of this case read before writing them: written as zero here, since a table
+        # holds no defined value after power-up and the model's zero (a rule with a reserved component) must
+        # not be left to chance
+        for index in sorted(PREWRITE.get(name, ())):
+            self.rule(index, 0)
 
     def emit(self, text):
         self.lines.append(text)
@@ -1236,6 +1241,9 @@ def reset_case(name, seed):
     return case
 
 
+# per case, the rules to write as zero before anything else; filled by main() from a first pass
+PREWRITE = {}
+
 GENERATORS = {
     "power_virus": gen_power_virus,
     "random_a": lambda: gen_random("random_a", 71, 2, 0.3),
@@ -1262,6 +1270,13 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     for name in args.names or sorted(GENERATORS):
         case = GENERATORS[name]()
+        if case.model.unwritten_rule_reads:
+            PREWRITE[name] = set(case.model.unwritten_rule_reads)
+            case = GENERATORS[name]()
+            if case.model.unwritten_rule_reads:
+                sys.exit("%s: rules %s still read before any write" % (name, sorted(case.model.unwritten_rule_reads)))
+            case.note("rules written as zero first, since the case reads them before writing them: %s"
+                      % ", ".join(str(index) for index in sorted(PREWRITE[name])))
         path = case.save(args.out, command)
         print("%s: %d lines, %d bytes, ends near cycle %d, keys ending at levels 0..%d and in cuts %s"
               % (name, len(case.lines), os.path.getsize(path), case.now, LEVELS, case.reached))
