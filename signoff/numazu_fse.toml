@@ -14,7 +14,7 @@ gds = "${build}/results/asap7/numazu_fse/base/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["flow/sdc/func.sdc"]
+sdc = ["flow/sdc/func.sdc", "flow/sdc/func_scan.sdc"]
 
 [[mode]]
 name = "shift"
@@ -82,12 +82,6 @@ scheme = "reset"
 from = ["rst_reg_n"]
 modes = ["func"]
 reason = "asynchronous register reset, synchronized by two flops in the register domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_reg_n"]
-modes = ["shift"]
-reason = "the tester holds both resets inactive during shift, and the synchronizer flops are chain links"
 
 [[crossing]]
 scheme = "synchroniser"
