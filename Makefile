@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	VERILOG_FILES="$(abspath $(RTL))"
 
 .PHONY: all test synth floorplan place scan cts grt route final gds check-place check-floorplan bumps early ci clean
-.PHONY: signoff signoff-shifted signoff-own own-bad ir-map flush image xcheck
+.PHONY: eco signoff signoff-shifted signoff-own own-bad ir-map flush image xcheck
 
 all: gds
 
@@ -108,32 +108,53 @@ final: $(RESULTS)/6_final.odb
 
 gds: $(RESULTS)/6_final.gds
 
+# timing ECO on the routed database (flow/eco.tcl), then the final report and stream-out of the ECO'd layout
+ECO_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/eco
+ORFS_ECO = $(ORFS) FLOW_VARIANT=eco
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl flow/strap_ends.tcl flow/sdc/func_scan.sdc
+	mkdir -p $(ECO_RESULTS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco ECO_IN=$(abspath $<) \
+	  ECO_SPEF=$(abspath $(RESULTS))/6_final.spef ECO_OUT=$(abspath $@)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/strap_ends.tcl RUN_LOG_NAME_STEM=strap_ends STRAP_ODB=$(abspath $@)
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS_ECO) do-6_final.sdc do-6_report
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ORFS_ECO) do-gds
+
+eco: $(ECO_RESULTS)/6_final.gds
+
 # own measurements and the chain flush, on the final database
+# the final layout is the ECO's
+FINAL := $(ECO_RESULTS)
 OWN := $(abspath $(BUILD))/own
-MEASURE = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/measure/$(1).tcl RUN_LOG_NAME_STEM=measure_$(2) MEASURE_ODB=$(abspath $(RESULTS))/$(3).odb
+MEASURE = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/measure/$(1).tcl RUN_LOG_NAME_STEM=measure_$(2) MEASURE_ODB=$(abspath $(3)).odb
 
-$(RESULTS)/6_final.v: $(RESULTS)/6_final.odb
+$(FINAL)/6_final.v: $(FINAL)/6_final.odb
 
-flush: $(RESULTS)/6_final.v
+flush: $(FINAL)/6_final.v
 	tests/scan/flush.sh $<
 
-signoff-own: $(RESULTS)/6_final.gds own-bad
+signoff-own: $(FINAL)/6_final.gds own-bad
 	mkdir -p $(OWN)
-	$(call MEASURE,vt_share,vt_share,6_final)
-	$(call MEASURE,utilization,utilization_place,3_place)
-	$(call MEASURE,utilization,utilization_final,6_final)
+	$(call MEASURE,vt_share,vt_share,$(FINAL)/6_final)
+	$(call MEASURE,utilization,utilization_place,$(RESULTS)/3_place)
+	$(call MEASURE,utilization,utilization_final,$(FINAL)/6_final)
 	for mode in func shift; do \
-	  $(call MEASURE,clock_tree,clock_tree_$$mode,6_final) MEASURE_SDC=$(CURDIR)/flow/sdc/$$mode.sdc \
-	    MEASURE_SPEF=$(abspath $(RESULTS))/6_final.spef MEASURE_OUT=$(OWN)/clock_tree_$$mode.txt; \
+	  $(call MEASURE,clock_tree,clock_tree_$$mode,$(FINAL)/6_final) MEASURE_SDC=$(CURDIR)/flow/sdc/$$mode.sdc \
+	    MEASURE_SPEF=$(abspath $(FINAL))/6_final.spef MEASURE_OUT=$(OWN)/clock_tree_$$mode.txt; \
 	done
-	tests/scan/flush.sh $(RESULTS)/6_final.v
+	tests/scan/flush.sh $(FINAL)/6_final.v
 
 # each own measurement on a copy of a database with one defect: the measurement must print FAIL and exit non-zero
-BAD_FROM ?= 6_final
+BAD_FROM ?= $(FINAL)/6_final.odb
 BAD_KINDS ?= slvt unplaced crowded port
 LOGS := $(abspath $(BUILD))/logs/asap7/$(DESIGN)/base
 
-own-bad: $(RESULTS)/$(BAD_FROM).odb tests/own/bad_input.tcl
+own-bad: $(BAD_FROM) tests/own/bad_input.tcl
 	mkdir -p $(OWN)/bad
 	for kind in $(BAD_KINDS); do \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/own/bad_input.tcl RUN_LOG_NAME_STEM=bad_input_$$kind \
@@ -150,18 +171,19 @@ own-bad: $(RESULTS)/$(BAD_FROM).odb tests/own/bad_input.tcl
 # the drop that signoff's ir check wrote, drawn over the die with the macro outlines
 IR_DIR ?= build/signoff/$(DESIGN)/ir
 IR_MAP ?= runs/ir_map.png
-ir-map: $(RESULTS)/6_final.odb flow/macros.tcl flow/voltage_map.py
+ir-map: $(FINAL)/6_final.odb flow/macros.tcl flow/voltage_map.py
 	mkdir -p $(OWN)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/macros.tcl RUN_LOG_NAME_STEM=macros MEASURE_ODB=$(abspath $<) MACROS_OUT=$(OWN)/macros.tsv
 	python3 flow/voltage_map.py --net VDD=0.7:$(IR_DIR)/VDD.voltage.csv --net VSS=0:$(IR_DIR)/VSS.voltage.csv \
 	  --macros $(OWN)/macros.tsv --out $(IR_MAP)
 
-# sign-off from the sources: the whole run, then the power and drop checks on the shifted bump map
-signoff: $(RESULTS)/6_final.gds signoff-own
-	status=0; signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(NUM_CORES) || status=$$?; \
+# sign-off from the sources: the whole run (SIGNOFF_ARGS=--record renews runs/signoff.csv), then the power and drop
+# checks on the shifted bump map
+signoff: $(FINAL)/6_final.gds signoff-own
+	status=0; signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=$$?; \
 	  $(MAKE) --no-print-directory ir-map; exit $$status
 
-signoff-shifted: $(RESULTS)/6_final.gds
+signoff-shifted: $(FINAL)/6_final.gds
 	status=0; signoff run signoff/$(DESIGN).toml --only power,ir -D bumps=shifted -D build=$(BUILD) -j $(NUM_CORES) \
 	  --out build/signoff/$(DESIGN).shifted || status=$$?; \
 	  $(MAKE) --no-print-directory ir-map IR_DIR=build/signoff/$(DESIGN).shifted/ir IR_MAP=runs/ir_map_shifted.png; exit $$status

@@ -4,6 +4,8 @@ gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Nets/*" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
+# on a routed database the signal wires hide the cells, so only the clock nets' wires are drawn
+gui::set_display_controls "Nets/Signal" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Shape Types/*" visible true

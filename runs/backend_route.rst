@@ -60,3 +60,62 @@ found 497 endpoints (worst -8.8 ps, ``u_cmd_cdc.ack_level``'s scan input) and in
 buffers to reach the 15 ps margin. After the last detailed placement and incremental route the
 stage's report gives setup WNS -1.73 ps (TNS -3.29 ps, the write clock of
 ``u_counters.g_sram[3]``) and hold +14.66 ps; 57% utilization. The stage took 18 min 45 s.
+
+Detailed route, fill and GDS
+----------------------------
+
+``make gds`` from the global-route database: detailed routing took 84 min on 8 threads
+(23,517 violations after the first pass, 5,097 after the second, 203 after the fourth, none
+after the last), 593.5 mm of wire and 619,178 vias, with no antenna violation by the
+kit's rules (which are empty for ASAP7). Final report and stream-out took 5 min.
+
+Whole run 1
+-----------
+
+``signoff run signoff/numazu_fse.toml --record`` on that database (the configuration of
+commit 5a8f303), both modes, 15 min on 8 cores: SIGNOFF FAIL, 21 checks passed, 7 failed.
+
+.. list-table:: Failed checks of whole run 1
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Check
+     - Figure and cause
+   * - slack
+     - setup at SS -31.1 ps in func mode (35 endpoints, ``u_ingress.ctrl_shift`` to
+       ``u_policers.touched_current``); hold in shift mode -77.3 / -60.6 / -59.4 ps at
+       SS / TT / FF (260 to 268 endpoints, all between ``clk_reg`` and ``clk_core``, such as
+       ``u_regs.window[45]`` to ``u_cmd_cdc.cmd_data[45]``). Shift mode clocks both domains in
+       phase from the tester, and the flow's SDC, which has no hold check across the
+       asynchronous clocks, never repaired those paths. All other slacks met: hold in func
+       mode +25.0 / +16.0 / +3.3 ps, setup at TT and FF +129 / +200 ps.
+   * - electrical
+     - 83 / 22 / 7 pins over the Liberty slew limit of 320 ps at SS / TT / FF (worst
+       ``place6558/A``, 385 ps at SS).
+   * - constrained
+     - ``scan_in`` and ``scan_out`` had no port budget in func mode.
+   * - crossings
+     - the shift-mode entry for the two resets matched nothing, since signoff does not search
+       the shift mode.
+   * - gatesim
+     - the directed run failed from random start 1 on both netlists: the vectors relied on an
+       unwritten rule being zero (now written first; see the bench notes).
+   * - ir
+     - 10.6% (VDD) and 6.7% (VSS) against 2.4%, worst at ``u_counters.g_sram[3]``; the bump
+       map then in the repository was written from an older, narrower floorplan and lacked the
+       bumps at x = 225 um. With the renewed map (``--only power,ir``): VDD 6.29% (44.0 mV at
+       ``u_policers.u_sram``), VSS 5.57% (39.0 mV at ``u_counters.g_sram[3]``). Standard cells
+       near the east edge drop up to 35 mV. The power is 105.2 mW, of which 92.1 mW is in the
+       SRAMs (Liberty's internal power plus the specification's per-macro figures); each
+       register file draws about 8.3 mW.
+   * - drc
+     - 11 markers of V7.M7.EN.1 in the 69 windows that the deck ran: the grid's M7 straps stop
+       flush with the M8 straps along the core's south and north edges, leaving 4 nm of M7
+       beyond the last V7 cut, against 11 nm.
+
+Passed: lock, design, bench, coverage (99.4% of lines, 99.0% of branches), mutants (100% over
+all modules, 95% of control mutants), size (36,792 cells after synthesis), equiv, rtl,
+structure, placement, macros, grid, routing (no violation, no open or short), lvs, corners,
+parasitics, clocks (clock-pin slew 45.9 ps at TT; port registers within 29.6 ps of the mean at
+SS), sdc, exceptions, power, goals (1,060.4 lookups per us, latency 9 cycles over twice the tree
+levels). Die 228.096 x 142.560 um (32,517 um2), utilization 57.1% after routing.

@@ -9,3 +9,6 @@ backend_trial,f543eae,5,5_1_grt,,,,0,,,,backend_trial.rst
 backend_trial,0c903f5,5,4_1_cts (stopped: RSZ-0060),,,-112.8,,,,,backend_trial.rst
 backend_cts_fix,0c903f5,5,4_1_cts,-0.9,-0.9,-6.3,,,,56.7,backend_cts_fix.rst
 backend_cts_fix,0c903f5,5,5_1_grt (stopped in hold repair),0.05,,-136,0,,,,backend_cts_fix.rst
+backend_route,87c710d,5,5_1_grt (scratch: stock router),,,,0,,,,backend_route.rst
+backend_route,87c710d,5,5_1_grt (scratch: resistance-aware),,,,0,,,,backend_route.rst
+backend_route,5a8f303,5,5_1_grt,-1.73,-3.29,14.66,0,,,57,backend_route.rst

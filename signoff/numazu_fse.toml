@@ -2,15 +2,15 @@ include = ["signoff/numazu_fse.limits.toml", "signoff/bumps_${bumps}.toml"]
 design = "design.json"
 
 # bump map: "nominal" has a bump 25 um from the lower-left corner in x and y, "shifted" moves it by half a pitch;
-# build is the flow's work folder
+# build is the flow's work folder; the final layout is the timing ECO's (flow variant eco)
 [vars]
 bumps = "nominal"
 build = "build/numazu_fse"
 
 [files]
 synth = "${build}/results/asap7/numazu_fse/base/1_2_yosys.v"
-odb = "${build}/results/asap7/numazu_fse/base/6_final.odb"
-gds = "${build}/results/asap7/numazu_fse/base/6_final.gds"
+odb = "${build}/results/asap7/numazu_fse/eco/6_final.odb"
+gds = "${build}/results/asap7/numazu_fse/eco/6_final.gds"
 
 [[mode]]
 name = "func"
