@@ -89,8 +89,10 @@ still open. Testbench runs are named by their plusarg.
      - Counters split into two pairs on the north and south edges with the
        policer between them on the east edge. Uniform M8 and M9 mesh. Bump
        loads estimated by hand before the grid is built.
-     - ir check at nominal and shifted bump maps (not yet done), routed
-       signoff run (not yet done)
+     - ir check at nominal and shifted bump maps on the routed database:
+       6.3% (VDD) and 5.6% (VSS) at the nominal map, 7.5% and 8.4% at the
+       shifted map, worst at the register files; open, the grid is to be
+       resized (first routed pass record)
    * - 8. Grid tied to bump positions
      - One rail repeats every 100 um and the outline is about 227 um wide, so
        abutted slices see the bumps at offsets of 0, 27, 54 um and so on.
@@ -100,7 +102,8 @@ still open. Testbench runs are named by their plusarg.
      - Uniform M8 and M9 mesh, independent of the bumps. Drop is signed off at
        the nominal map and at the map shifted by half a pitch in x and y, and
        the integration notes state both.
-     - ir check at nominal and shifted bump maps (not yet done)
+     - ir check at nominal and shifted bump maps, run on the routed database;
+       both over the limit, open (see finding 7)
    * - 9. Idle policer over-granted
      - Rate 1 byte per tick, burst 1,044,480 bytes, empty bucket, next packet
        after 70,000 ticks: the full burst was granted where 70,000 bytes is

@@ -119,3 +119,75 @@ structure, placement, macros, grid, routing (no violation, no open or short), lv
 parasitics, clocks (clock-pin slew 45.9 ps at TT; port registers within 29.6 ps of the mean at
 SS), sdc, exceptions, power, goals (1,060.4 lookups per us, latency 9 cycles over twice the tree
 levels). Die 228.096 x 142.560 um (32,517 um2), utilization 57.1% after routing.
+
+Timing ECO (open)
+-----------------
+
+``make eco`` (``flow/eco.tcl``) on the routed database, with ``6_final.spef`` read for the slow and
+fast corners. Its session's own figures (8 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS at SS (ps)
+     - Hold WNS (ps)
+     - Slew violators
+   * - before the ECO
+     - -31.1
+     - +3.3
+     - 83
+   * - after repair_design and setup repair
+     - +5.1
+     - -0.2
+     - 13
+   * - after hold repair with the crossings' hold checks
+     - +5.1
+     - +5.0
+     - 13
+
+The first figures equal whole run 1's. The routing that follows did not complete twice. With the
+3,225 nets on changed or moved cells taken up, detailed routing stopped ten minutes into its
+first pass on DRT-1231 (``u_key_pipe.g_stage[11].g_key.key_q[153]/SE`` has no access point). With
+the nets of the 9,063 cells within a micron of the 2,316 changed ones taken up as well (11,038
+nets), it ran 45 minutes and stopped in its third pass on DRT-1231 at
+``u_key_pipe.g_stage[3].g_key.key_q[108]/D`` (1,653 violations left). The sign-off configuration's
+``variant`` stays ``base`` until the ECO completes, so whole runs 2 and 3 read the routed database
+without it.
+
+Whole run 3
+-----------
+
+After run 1: the bench's vectors write every rule that they read, the scan ports have budgets in
+func mode (``flow/sdc/func_scan.sdc`` and two ``[[timing.port]]`` entries), the shift-mode crossing
+entry is gone, and the bump map is renewed. Run 2 on the same database found the missing scan
+port entries in the sdc check and was stopped; run 3 is the recorded one
+(``runs/signoff.csv``), with ``signoff/pending`` in place.
+
+``signoff run signoff/numazu_fse.toml -D variant=base --record`` on 12 cores, 10.5 min:
+SIGNOFF OPEN, 24 checks passed, 4 open (every failing item under a row of ``signoff/pending``):
+
+* slack: setup/func/SS -31.1 ps (35 endpoints); hold/shift -77.3 / -60.6 / -59.4 ps at
+  SS / TT / FF. Hold in func mode +21.0 / +16.0 / +3.3 ps; setup at TT and FF +129 / +200 ps;
+  shift setup +4.56 ns at SS; output setup at SS +132 ps (``scan_out[1]``).
+* electrical: slew over 320 ps on 83 / 22 / 7 pins at SS / TT / FF, in both modes.
+* ir: VDD 6.29% (44.0 mV at ``u_policers.u_sram``), VSS 5.57% (39.0 mV at
+  ``u_counters.g_sram[3]``) at the nominal bump map. ``make signoff-shifted``
+  (``--only power,ir`` at the map shifted by half a pitch): VDD 7.51% (52.6 mV at
+  ``u_counters.g_sram[3]``), VSS 8.40% (58.8 mV at ``u_counters.g_sram[1]``).
+  ``runs/ir_map.png`` and ``runs/ir_map_shifted.png`` draw both.
+* drc: the 11 V7.M7.EN.1 markers of run 1.
+
+Passed: gatesim (all twelve runs on both netlists from three random starts and all ones),
+coverage (99.4% of lines, 99.0% of branches), mutants (30 of 30; 19 of 20 control, the survivor in
+``u_egress.key_valid_7`` listed in the bench notes), crossings, clocks (slew 45.9 ps at TT; port
+registers within 29.6 ps of the mean at SS, limit 47.2 ps), sdc, constrained, exceptions, routing,
+lvs, placement, grid, macros, equiv, rtl, structure, size, power (105.2 mW), goals (1,060.4
+lookups per us; latency 9 cycles over twice the tree levels). Die 228.096 x 142.560 um
+(32,517 um2), utilization 53.8% placed and 57.1% routed.
+
+Own measurements on the same database (``make signoff-own``): SLVT 4.9%; ``clk_core`` skew
+64.7 / 47.2 / 41.1 ps and mean insertion 379 / 279 / 224 ps at SS / TT / FF, ``clk_reg`` skew
+13.1 / 10.3 / 9.0 ps, the same in both modes; the SRAM clock pins within 85 ps ahead of the
+registers' mean at SS; the flush of all 16 chains passed; each measurement failed on its planted
+defect.

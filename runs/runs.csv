@@ -12,3 +12,5 @@ backend_cts_fix,0c903f5,5,5_1_grt (stopped in hold repair),0.05,,-136,0,,,,backe
 backend_route,87c710d,5,5_1_grt (scratch: stock router),,,,0,,,,backend_route.rst
 backend_route,87c710d,5,5_1_grt (scratch: resistance-aware),,,,0,,,,backend_route.rst
 backend_route,5a8f303,5,5_1_grt,-1.73,-3.29,14.66,0,,,57,backend_route.rst
+backend_route,5a8f303,5,6_final (whole run 1),-31.1,,-77.3,,11,7025,57.1,backend_route.rst
+backend_route,cfdcc8a,5,eco (stopped: DRT-1231),5.1,,5.0,,,,,backend_route.rst

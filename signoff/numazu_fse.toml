@@ -2,15 +2,17 @@ include = ["signoff/numazu_fse.limits.toml", "signoff/bumps_${bumps}.toml"]
 design = "design.json"
 
 # bump map: "nominal" has a bump 25 um from the lower-left corner in x and y, "shifted" moves it by half a pitch;
-# build is the flow's work folder; the final layout is the timing ECO's (flow variant eco)
+# build is the flow's work folder; variant is the flow variant of the final layout: base, or eco for the timing
+# ECO's (make eco), which does not yet complete
 [vars]
 bumps = "nominal"
 build = "build/numazu_fse"
+variant = "base"
 
 [files]
 synth = "${build}/results/asap7/numazu_fse/base/1_2_yosys.v"
-odb = "${build}/results/asap7/numazu_fse/eco/6_final.odb"
-gds = "${build}/results/asap7/numazu_fse/eco/6_final.gds"
+odb = "${build}/results/asap7/numazu_fse/${variant}/6_final.odb"
+gds = "${build}/results/asap7/numazu_fse/${variant}/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -26,6 +28,17 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# func mode: the scan ports, held static by the tester, take the key and result ports' budgets
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.425]
 
 [[timing.port]]
 name = "key_*"

@@ -11,5 +11,5 @@ for {set chain 0} {$chain < 15} {incr chain} { lappend core_scan_names "scan_out
 set core_scan_outputs [get_ports $core_scan_names]
 set_output_delay {*}$scan_core -max 425 $core_scan_outputs
 set_output_delay {*}$scan_core -min 0 $core_scan_outputs
-set_output_delay {*}$scan_reg -max 2000 [get_ports {scan_out[15]}]
+set_output_delay {*}$scan_reg -max 425 [get_ports {scan_out[15]}]
 set_output_delay {*}$scan_reg -min 0 [get_ports {scan_out[15]}]
