@@ -128,8 +128,9 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 eco: $(ECO_RESULTS)/6_final.gds
 
 # own measurements and the chain flush, on the final database
-# the final layout is the ECO's
-FINAL := $(ECO_RESULTS)
+# the final layout: the routed database, or the ECO's with VARIANT=eco (its detailed route stops on DRT-1231 so far)
+VARIANT ?= base
+FINAL := $(BUILD)/results/asap7/$(DESIGN)/$(VARIANT)
 OWN := $(abspath $(BUILD))/own
 MEASURE = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/measure/$(1).tcl RUN_LOG_NAME_STEM=measure_$(2) MEASURE_ODB=$(abspath $(3)).odb
 
@@ -180,11 +181,11 @@ ir-map: $(FINAL)/6_final.odb flow/macros.tcl flow/voltage_map.py
 # sign-off from the sources: the whole run (SIGNOFF_ARGS=--record renews runs/signoff.csv), then the power and drop
 # checks on the shifted bump map
 signoff: $(FINAL)/6_final.gds signoff-own
-	status=0; signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=$$?; \
+	status=0; signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -D variant=$(VARIANT) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=$$?; \
 	  $(MAKE) --no-print-directory ir-map; exit $$status
 
 signoff-shifted: $(FINAL)/6_final.gds
-	status=0; signoff run signoff/$(DESIGN).toml --only power,ir -D bumps=shifted -D build=$(BUILD) -j $(NUM_CORES) \
+	status=0; signoff run signoff/$(DESIGN).toml --only power,ir -D bumps=shifted -D build=$(BUILD) -D variant=$(VARIANT) -j $(NUM_CORES) \
 	  --out build/signoff/$(DESIGN).shifted || status=$$?; \
 	  $(MAKE) --no-print-directory ir-map IR_DIR=build/signoff/$(DESIGN).shifted/ir IR_MAP=runs/ir_map_shifted.png; exit $$status
 
