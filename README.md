@@ -85,7 +85,7 @@ renews `runs/signoff.csv`), `make signoff-shifted` (power and drop at the shifte
 `make own-bad` and `make ir-map`. The back end takes about two and a half hours on 8 threads,
 most of it in detailed routing (84 min). CI (`.ci/run`) runs the test command, the four-state
 check, the flow through global placement with its checks, the own measurements on planted
-defects, and signoff's early checks on the placed database; it took 8 minutes on this machine.
+defects, and signoff's early checks on the placed database; it took 11 minutes on this machine.
 
 ## Layout of the repository
 
