@@ -52,7 +52,7 @@ $(RESULTS)/2_2_floorplan_macro.odb: $(RESULTS)/2_1_floorplan.odb flow/floorplan.
 $(RESULTS)/2_3_floorplan_tapcell.odb: $(RESULTS)/2_2_floorplan_macro.odb
 	$(ORFS) do-2_3_floorplan_tapcell
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl flow/strap_ends.tcl
 	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -111,12 +111,20 @@ gds: $(RESULTS)/6_final.gds
 # timing ECO on the routed database (flow/eco.tcl), then the final report and stream-out of the ECO'd layout
 ECO_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/eco
 ORFS_ECO = $(ORFS) FLOW_VARIANT=eco
+ECO_BLOCKED := $(abspath $(ECO_RESULTS))/blocked_cells.txt
+ECO_LOG := $(BUILD)/logs/asap7/$(DESIGN)/base/eco.log
 
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl flow/strap_ends.tcl flow/sdc/func_scan.sdc
+# a pin that the old wires leave without access (DRT-1231) stops the router; its cell is named and the ECO run
+# again, with the wires around that cell taken up as well
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl flow/sdc/func_scan.sdc
 	mkdir -p $(ECO_RESULTS)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco ECO_IN=$(abspath $<) \
-	  ECO_SPEF=$(abspath $(RESULTS))/6_final.spef ECO_OUT=$(abspath $@)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/strap_ends.tcl RUN_LOG_NAME_STEM=strap_ends STRAP_ODB=$(abspath $@)
+	rm -f $(ECO_BLOCKED)
+	for attempt in 1 2 3 4; do \
+	  if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco ECO_IN=$(abspath $<) \
+	    ECO_SPEF=$(abspath $(RESULTS))/6_final.spef ECO_OUT=$(abspath $@) ECO_BLOCKED=$(ECO_BLOCKED); then break; fi; \
+	  if ! grep -q 'DRT-1231' $(ECO_LOG) || [ $$attempt -eq 4 ]; then exit 1; fi; \
+	  sed -n 's|^\[ERROR DRT-1231\] Pin \(.*\)/[^/]* does not have access point$$|\1|p' $(ECO_LOG) >> $(ECO_BLOCKED); \
+	done
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb

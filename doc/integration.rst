@@ -22,6 +22,10 @@ Static drop is signed off at two bump maps:
 * nominal, with a bump 25 um from the slice's lower-left corner in x and y
 * shifted by half a pitch (25 um) in x and y from the nominal map
 
+Each bump's 16 um pad feeds the M9 straps of its net beneath it over the pad's
+whole length. A bump on the slice's edge, as in the shifted map, feeds the
+straps under the part of its pad that lies over the slice.
+
 For example, with eight slices abutted in one row at the planned width and
 slice 0 at the nominal map, the first bump column lies at these distances
 from each slice's west edge:

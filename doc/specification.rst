@@ -550,17 +550,62 @@ tracks for the block's own signals. M8 and M9 carry power only.
 Power grid
 ----------
 
-Bumps sit on a 50 um pitch, alternating VDD and VSS, and feed M9. The grid has
-M1 and M2 rails, M5 and M6 straps, M7 straps on tracks that the reservation
-leaves free, and a uniform mesh of alternating VDD and VSS straps on M8
-(horizontal) and M9 (vertical) over the whole die. The mesh is fine enough
-that any bump pad, about 16 um across, covers at least two straps of its own
-net. It does not depend on where the bumps fall, because the eight slices sit
-at different offsets from the chip's bump array. Straps are denser over the
-verifier and the macro rows, where the power-virus workload concentrates
-current. Drop sources are the straps under each bump pad at the nominal bump
-map, with a bump 25 um from the lower-left corner in x and y, and the same
-check must pass with the map shifted by half a pitch in x and y.
+Bumps sit on a 50 um pitch, alternating VDD and VSS, and feed M9. The grid is
+uniform over the die and does not depend on where the bumps fall, because the
+eight slices sit at different offsets from the chip's bump array.
+
+.. list-table:: Power grid
+   :header-rows: 1
+   :widths: 16 16 18 18 32
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch per rail (um)
+     - Note
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - cell rails
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - M4 rails of the SRAMs join here
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     -
+   * - M7
+     - vertical
+     - 0.032
+     - 1.92
+     - centred in a gap between reserved tracks
+   * - M8
+     - horizontal
+     - 2.0
+     - 6.0
+     - widest strap the rules allow, 1 um apart
+   * - M9
+     - vertical
+     - 2.0
+     - 6.0
+     - as M8
+
+Each rail's straps cover a third of M8 and of M9, the most that the rules for
+long straps (2 um wide at most, 1 um apart) allow, so a 16 um bump pad covers
+two or three straps of its own net. The spread of current from the bumps
+across M8 and M9 is the larger part of the drop. The V7 arrays at the core's
+south and north edges would leave too little M7 beyond their last cuts, so
+those M7 strap ends are lengthened by 20 nm after the grid is built.
+
+A bump feeds every M9 strap of its net beneath its pad over the pad's whole
+length, including a pad that reaches over the die's edge from the next slice.
+The drop check takes these as its sources at the nominal bump map, with a bump
+25 um from the lower-left corner in x and y, and the same check must pass with
+the map shifted by half a pitch in x and y.
 
 The power and bump loads are estimated by hand before the grid is built. The
 SRAM figures are the given estimates for an access every cycle.

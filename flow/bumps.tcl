@@ -19,20 +19,28 @@ foreach net_name {VDD VSS} {
   }
 }
 
-# bumps alternate VDD and VSS in both directions; each feeds the straps of its net under its pad
+# bumps alternate VDD and VSS in both directions; each pad feeds the straps of its net beneath it over its whole
+# length, and signoff takes each source point as a square of the strap's width
 set sources {VDD {} VSS {}}
 set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
-for {set column 0} {$first + $column * $pitch < $die_width} {incr column} {
-  for {set row 0} {$first + $row * $pitch < $die_height} {incr row} {
+# a bump whose pad reaches over the die's edge feeds the straps beneath that part of its pad
+set first_index [expr {int(ceil((-$pad / 2 - $first) / $pitch))}]
+for {set column $first_index} {$first + $column * $pitch - $pad / 2 < $die_width} {incr column} {
+  for {set row $first_index} {$first + $row * $pitch - $pad / 2 < $die_height} {incr row} {
     set x [expr {$first + $column * $pitch}]
     set y [expr {$first + $row * $pitch}]
     set net_name [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
     foreach strap [dict get $straps $net_name] {
       lassign $strap x1 x2 y1 y2
       set centre [expr {($x1 + $x2) / 2.0 / $dbu}]
-      if {abs($centre - $x) <= $pad / 2 && $y1 <= $y * $dbu && $y * $dbu <= $y2} {
-        dict lappend sources $net_name [format {["M9", %.3f, %.3f]} $centre $y]
+      if {abs($centre - $x) > $pad / 2} continue
+      # points one strap width apart along the strap, over the part of the pad that lies on it
+      set width [expr {($x2 - $x1) / double($dbu)}]
+      set low [expr {max($y - $pad / 2, $y1 / double($dbu)) + $width / 2}]
+      set high [expr {min($y + $pad / 2, $y2 / double($dbu)) - $width / 2}]
+      for {set point $low} {$point <= $high + 1e-6} {set point [expr {$point + $width}]} {
+        dict lappend sources $net_name [format {["M9", %.3f, %.3f]} $centre $point]
       }
     }
   }

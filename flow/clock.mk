@@ -18,3 +18,8 @@ export POST_CTS_TCL = $(FLOW_DIR)repair.tcl
 export FLOW_SDC = $(FLOW_DIR)sdc/func.sdc
 # the SRAM inputs need 50 ps of hold from a typical view alone, so hold is repaired with room to spare
 export HOLD_SLACK_MARGIN = 15
+# setup at sign-off came out 31 ps below the global-route estimate on the long control paths into the policers,
+# and 83 pins went over the slow corner's 320 ps slew limit once extracted, so repair aims above both
+export SETUP_SLACK_MARGIN = 25
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10

@@ -1,7 +1,6 @@
-# Timing ECO on the routed database: slew repair, setup repair in the functional mode, and hold repair on the
-# crossings between clk_reg and clk_core, which shift mode times with both clocks in phase from the tester. The
-# flow's SDC has no hold check across the two clocks, since they are asynchronous in use, so the flow never
-# repaired them. Only changed and moved cells and the nets on them are routed again.
+# Timing ECO on the routed database, with its extracted parasitics: slew and setup repair in the functional mode,
+# then hold repair with the crossings between clk_reg and clk_core checked as shift mode times them. Only changed
+# and moved cells, and the nets on and beside them, are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_IN)
@@ -39,7 +38,7 @@ repair_design
 repair_timing -setup -setup_margin 5 -skip_pin_swap
 eco_report "after slew and setup repair"
 
-# the shift mode's hold checks across the clocks: the exceptions that drop them in the functional mode are lifted
+# the crossings' hold checks, which the functional SDC drops, as in flow/repair.tcl
 unset_path_exceptions -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 unset_path_exceptions -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
@@ -81,8 +80,9 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-set neighbours {}
-foreach inst $changed {
+proc add_cells_beside {inst margin} {
+  upvar neighbours neighbours
+  global bins bin
   set box [$inst getBBox]
   set x1 [expr {[$box xMin] - $margin}]; set x2 [expr {[$box xMax] + $margin}]
   set y1 [expr {[$box yMin] - $margin}]; set y2 [expr {[$box yMax] + $margin}]
@@ -97,13 +97,31 @@ foreach inst $changed {
     }
   }
 }
+set neighbours {}
+foreach inst $changed {
+  add_cells_beside $inst $margin
+}
+
+# cells with a pin that an earlier attempt's router found without access (DRT-1231), one name a line; the nets of
+# every cell within three microns of them are routed again too
+set blocked 0
+if {[file exists $::env(ECO_BLOCKED)]} {
+  set blocked_file [open $::env(ECO_BLOCKED)]
+  foreach name [split [string trim [read $blocked_file]] \n] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { utl::error FLW 983 "blocked cell $name not found" }
+    add_cells_beside $inst [expr {3 * $dbu}]
+    incr blocked
+  }
+  close $blocked_file
+}
 foreach inst [dict values $neighbours] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] $net }
   }
 }
-utl::info FLW 982 "[llength $changed] changed cells, [dict size $neighbours] cells beside them"
+utl::info FLW 982 "[llength $changed] changed cells, $blocked blocked cells, [dict size $neighbours] cells beside them"
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} continue
   set name [$net getName]

@@ -8,6 +8,7 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(FLOW_DIR)pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)strap_ends.tcl
 
 # placement
 export GPL_TIMING_DRIVEN = 1

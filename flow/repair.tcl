@@ -260,6 +260,12 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports {scan_out[*]}]
 
+# Shift mode clocks both domains in phase from the tester, and times the functional crossings between them, so
+# their hold checks are lifted back in here. The SDC written for the later stages keeps them, so global routing
+# repairs them too.
+unset_path_exceptions -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+unset_path_exceptions -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+
 estimate_parasitics -placement
 # the key pipeline's stage-to-stage paths and the scan chains need a hold buffer on most of their 7,000 flops,
 # more than the default cap of a fifth of the instance count

@@ -1,7 +1,6 @@
 # The grid's M7 straps stop flush with the M8 straps along the core's south and north edges, so the last row of
 # V7 cuts in those M7-to-M8 via arrays has 4 nm of M7 beyond it, where the kit's deck wants 11 nm on two opposite
 # sides (V7.M7.EN.1). Each such strap end is lengthened by 20 nm, away from the core; nothing else lies there.
-read_db $::env(STRAP_ODB)
 set block [ord::get_db_block]
 set m7 [[ord::get_db_tech] findLayer M7]
 set extension 20
@@ -32,6 +31,4 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-if {!$lengthened} { utl::error FLW 990 "no M7 strap ends on an M7-to-M8 via array" }
 utl::info FLW 991 "$lengthened M7 strap ends lengthened by $extension nm"
-write_db $::env(STRAP_ODB)
