@@ -10,9 +10,9 @@ Numazu-FSE Interface.
 
 The placement timing run is the run record "Placement after the select
 split", in which no path of the policer met less than zero slack at SS. The
-floorplan check has run on that placement. The routed signoff run and the ir
-check at both bump maps are not yet done, so the rows that rest on them are
-still open. Testbench runs are named by their plusarg.
+floorplan check has run on that placement. The rows that rest on the ir
+check at both bump maps are still open, because the drop is over the limit in
+whole run 4. Testbench runs are named by their plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -89,10 +89,12 @@ still open. Testbench runs are named by their plusarg.
      - Counters split into two pairs on the north and south edges with the
        policer between them on the east edge. Uniform M8 and M9 mesh. Bump
        loads estimated by hand before the grid is built.
-     - ir check at nominal and shifted bump maps on the routed database:
-       6.3% (VDD) and 5.6% (VSS) at the nominal map, 7.5% and 8.4% at the
-       shifted map, worst at the register files; open, the grid is to be
-       resized (first routed pass record)
+     - ir check at nominal and shifted bump maps on the routed database of
+       whole run 4, with M8 and M9 at the widest straps the rules allow: 2.75%
+       (VDD) and 3.10% (VSS) at the nominal map, 2.91% and 4.01% at the
+       shifted map, worst at the register files; open (second routed pass
+       record). The check counts each register file at 8.3 mW, its Liberty
+       clock power and the specification's figure together.
    * - 8. Grid tied to bump positions
      - One rail repeats every 100 um and the outline is about 227 um wide, so
        abutted slices see the bumps at offsets of 0, 27, 54 um and so on.
@@ -103,7 +105,7 @@ still open. Testbench runs are named by their plusarg.
        the nominal map and at the map shifted by half a pitch in x and y, and
        the integration notes state both.
      - ir check at nominal and shifted bump maps, run on the routed database;
-       both over the limit, open (see finding 7)
+       both over the limit, the shifted map by more, open (see finding 7)
    * - 9. Idle policer over-granted
      - Rate 1 byte per tick, burst 1,044,480 bytes, empty bucket, next packet
        after 70,000 ticks: the full burst was granted where 70,000 bytes is

@@ -640,6 +640,14 @@ the target, to leave margin for the hot spots over the verifier and the
 register files. The first placed
 database is run through the power and drop checks to size the mesh.
 
+The sign-off power check adds each SRAM's figure to the power that the SRAM's
+Liberty view already gives, and that view charges 1.345 pJ on every clock edge,
+2.85 mW for each clock pin at 1.06 GHz. In whole run 4 the SRAMs therefore drew
+92 mW in the drop check (a register file 8.3 mW, with its two clock pins) where
+the figures above give 35.8 mW with leakage, and the block 105.3 mW in all. The drop limit
+is judged at that load, and most of the excess sits in the register files at
+the east corners.
+
 Scan and test
 -------------
 

@@ -14,3 +14,6 @@ backend_route,87c710d,5,5_1_grt (scratch: resistance-aware),,,,0,,,,backend_rout
 backend_route,5a8f303,5,5_1_grt,-1.73,-3.29,14.66,0,,,57,backend_route.rst
 backend_route,5a8f303,5,6_final (whole run 1),-31.1,,-77.3,,11,7025,57.1,backend_route.rst
 backend_route,cfdcc8a,5,eco (stopped: DRT-1231),5.1,,5.0,,,,,backend_route.rst
+backend_grid,6d589b6,5,4_1_cts,25.0,0,15.0,,,,57.5,backend_grid.rst
+backend_grid,6d589b6,5,5_1_grt,25.2,0,15.0,0,,,,backend_grid.rst
+backend_grid,6d589b6,5,6_final (whole run 4),-9.1,-15.8,0.6,,0,7325,58.1,backend_grid.rst

@@ -11,7 +11,7 @@ through a register port on its own 250 MHz clock. The block is built flat in ASA
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the routed database of whole run 3 (`make image` on the final database, with
+The picture shows the routed database of whole run 4 (`make image` on the final database, with
 the clock nets' wires drawn and the signal wires hidden): tree levels 1 to 4 as facing pairs on
 the north edge, level 5 and the rule banks on the south edge, the counter pairs in the east
 corners with the policer between them, key pins on the west edge and result pins on the east
@@ -21,48 +21,49 @@ on the left, VSS on the right, each scaled to its own worst drop, with the macro
 
 ## Targets and results
 
-Figures from whole run 3 (`signoff run`, both modes, on the routed database of commit 5a8f303's
-flow with the configuration of the commit that records it), unless a row names another run.
+Figures from whole run 4 (`signoff run`, both modes, on the routed database of commit 6d589b6's
+flow, recorded in `runs/signoff.csv`), unless a row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| throughput | 1,060 M lookups/s | 1,060.4 M/s (1000 keys per 1,000 cycles at 943 ps) | whole run 3 |
-| latency | at most 2L + 11 = 21 cycles | 19 cycles | whole run 3 |
-| cells | about 48,000 | 36,792 after synthesis, 49,570 placed and routed (hold buffers, tree, repair) | whole run 3 |
-| setup at SS, func | met | -31.1 ps at SS (35 endpoints, open); +129 ps at TT, +200 ps at FF | whole run 3 |
-| hold, func, SS / TT / FF | met | +21.0 / +16.0 / +3.3 ps | whole run 3 |
-| hold, shift, SS / TT / FF | met | -77.3 / -60.6 / -59.4 ps, paths between `clk_reg` and `clk_core` (open) | whole run 3 |
-| clock slew at TT | at most 60 ps | 45.9 ps | whole run 3 |
-| clk_core skew, SS / TT / FF | (own measurement) | 64.7 / 47.2 / 41.1 ps, insertion 379 / 279 / 224 ps | `make signoff-own`, base database |
-| die | aspect 1.6 | 228.096 x 142.560 um, 32,517 um2 | whole run 3 |
-| utilization | 53% at placement | 53.8% placed (scan-stitched), 57.1% routed | `make signoff-own`, base database |
-| SLVT share | at most 32% | 4.9% | `make signoff-own`, base database |
-| static IR drop | 2.4% at the workload's power | VDD 6.29%, VSS 5.57% at the nominal bump map; 7.51% and 8.40% at the shifted map (open) | whole run 3, shifted run |
-| DRC, LVS | clean | LVS clean (signoff's trace of the GDS to the cells' pins; the kit has no LVS deck); the router's check clean; DRC 11 markers of V7.M7.EN.1 in the 69 windows run (open) | whole run 3 |
-| power, power-virus workload | (figure) | 105.2 mW at TT, 92.1 mW of it in the SRAMs | whole run 3 |
+| throughput | 1,060 M lookups/s | 1,060.4 M/s (1000 keys per 1,000 cycles at 943 ps) | whole run 4 |
+| latency | at most 2L + 11 = 21 cycles | 19 cycles | whole run 4 |
+| cells | about 48,000 | 36,792 after synthesis, 52,589 routed (hold buffers, tree, repair) | whole run 4 |
+| setup at SS, func | met | -9.1 ps at SS (4 endpoints, open); +148 ps at TT, +220 ps at FF | whole run 4 |
+| hold, func, SS / TT / FF | met | +16.1 / +15.3 / +4.9 ps | whole run 4 |
+| hold, shift, SS / TT / FF | met | +16.1 / +15.3 / +0.6 ps | whole run 4 |
+| slew, capacitance, fanout | met | met at every corner | whole run 4 |
+| clock slew at TT | at most 60 ps | met (signoff's clocks check) | whole run 4 |
+| clk_core skew, SS / TT / FF | (own measurement) | 78.3 / 51.6 / 49.1 ps, insertion 415 / 306 / 245 ps | `make signoff-own`, whole run 4 |
+| die | aspect 1.6 | 228.096 x 142.560 um, 32,517 um2 | whole run 4 |
+| utilization | 53% at placement | 54.0% placed (scan-stitched), 58.1% routed | `make signoff-own`, whole run 4 |
+| SLVT share | at most 32% | 4.7% | `make signoff-own`, whole run 4 |
+| static IR drop | 2.4% at the workload's power | VDD 2.75%, VSS 3.10% at the nominal bump map; 2.91% and 4.01% at the shifted map (open) | whole run 4, shifted run |
+| DRC, LVS | clean | DRC clean in the deck's windows; LVS clean (signoff's trace of the GDS to the cells' pins; the kit has no LVS deck); the router's check clean | whole run 4 |
+| power, power-virus workload | (figure) | 105.3 mW at TT, 92 mW of it in the SRAMs (Liberty clock power plus the specification's figures) | whole run 4 |
 
-The design is not signed off: the last whole run ends SIGNOFF OPEN, with every miss in
-`signoff/pending`. SRAM timing and power rest on the kit's typical-only views (timing with a 10%
-derate, power with the specification's per-macro figures), so every figure through an SRAM is an
-estimate. `runs/backend_route.rst` gives each figure with its run.
+The design is not signed off: whole run 4 leaves setup at SS (-9.1 ps on four SRAM read paths)
+and the static drop open in `signoff/pending`. SRAM timing and power rest on the kit's
+typical-only views (timing with a 10% derate), so every figure through an SRAM is an estimate.
+The drop is judged at 105.3 mW, because the sign-off power check adds the specification's SRAM
+figures to the 2.85 mW per clock pin that the SRAMs' Liberty views charge; the specification's
+figures alone give the SRAMs 35.8 mW. `runs/backend_grid.rst` gives each figure with its run.
 
 ## Status
 
 Closed: the specification (`doc/`), the reference model, the RTL at full size with
-TREE_LEVELS 5, the testbench with twelve runs, coverage (99.4% of lines, 99.0% of branches) and
-mutants in CI; the four-state check; constraints for the `func` and `shift` modes; the
-floorplan, power grid, scan stitching into 16 chains with a lockup latch, the clock tree,
-resistance-aware global route, detailed route (no router violation, no open or short), GDS,
-LVS; own measurements (SLVT share, utilization, clock skew and insertion, scan flush), each seen
-to fail on a planted defect (`make own-bad`).
+TREE_LEVELS 5, the testbench with twelve runs, coverage and mutants in CI; the four-state
+check; constraints for the `func` and `shift` modes; the floorplan, power grid, scan stitching
+into 16 chains with a lockup latch, the clock tree, resistance-aware global route, detailed
+route (no router violation, no open or short), GDS, DRC in the deck's windows, LVS; hold in both
+modes, slew; own measurements (SLVT share, utilization, clock skew and insertion, scan flush),
+each seen to fail on a planted defect (`make own-bad`).
 
-Open (`signoff/pending` lists each with its figure): setup at SS in func mode (-31.1 ps) and hold in shift mode across the two clocks (-77.3 ps),
-83 pins over the slew limit at SS, static drop (6.3% against 2.4%, worst at the register files
-on the east edge), and 11 DRC markers where the M7 grid straps end on the M8 via arrays. The
-timing ECO (`make eco`, `flow/eco.tcl`) repairs the timing and slew misses in its own session
-and `flow/strap_ends.tcl` lengthens the strap ends, but the ECO's detailed route has twice
-stopped on DRT-1231, so the routed database stands without it. The drop needs a denser grid
-below M8 and a stronger macro grid at the register files, which takes a new floorplan.
+Open (`signoff/pending` lists each with its figure): setup at SS in func mode (-9.1 ps, four
+endpoints) and the static drop (3.10% against 2.4% at the nominal map, 4.01% at the shifted
+map, worst at the register files in the east corners, with M8 and M9 at the rules' widest
+straps). The timing ECO (`make eco`, `flow/eco.tcl`) repairs timing on the routed database and
+repeats its route when a pin is left without access (DRT-1231).
 
 ## Use
 ## Use
@@ -79,11 +80,11 @@ It runs `signoff run signoff/numazu_fse.toml --only lock,design,bench,coverage,m
 Other targets: `make xcheck` (four-state check), `make synth`, `make floorplan`,
 `make place`, `make check-place`, `make check-floorplan`, `make image`, and the back-end
 stages `make scan`, `make cts`, `make grt`, `make route`, `make gds`, `make flush`,
-`make eco` (timing ECO on the routed database; its detailed route stops on DRT-1231 so far),
+`make eco` (timing ECO on the routed database),
 `make signoff` (the own measurements and the whole sign-off run; `SIGNOFF_ARGS=--record`
 renews `runs/signoff.csv`), `make signoff-shifted` (power and drop at the shifted bump map),
-`make own-bad` and `make ir-map`. The back end takes about two and a half hours on 8 threads,
-most of it in detailed routing (84 min). CI (`.ci/run`) runs the test command, the four-state
+`make own-bad` and `make ir-map`. The back end takes about two hours on 8 threads,
+most of it in detailed routing (83 min). CI (`.ci/run`) runs the test command, the four-state
 check, the flow through global placement with its checks, the own measurements on planted
 defects, and signoff's early checks on the placed database; it took 11 minutes on this machine.
 
