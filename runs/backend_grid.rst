@@ -124,5 +124,22 @@ flushed. Whole run 4 ends SIGNOFF FAIL only because three pending rows (slew, sh
 longer had a miss under them; with those rows removed the remaining misses are the setup and
 drop rows of ``signoff/pending``.
 
-Not run: the timing ECO on this database, and the drop with the SRAM power as the specification
-states it, which the sign-off command cannot be told.
+Timing ECO
+----------
+
+``make eco`` on this database: repair_design found nothing over the limits at the slow corner
+with extracted parasitics, setup repair took the four endpoints from -9.1 ps to +6.4 ps, and hold
+repair with the crossings checked inserted 3 buffers (+5.1 ps). With 28 changed cells and the
+cells within 1 um of them, 1,085 nets were routed again. The router then ran over the whole die:
+7,321 violations after its first pass, 1,268 after the second, and in the third it stopped::
+
+    [ERROR DRT-1231] Pin u_key_pipe.g_stage\[8\].g_key.key_q\[138\]$_DFF_P_/SE does not have access point
+
+on a register that the ECO did not touch. The retry (``Makefile``) named that cell and took up
+the wires of every cell within 3 um as well; the next attempt stopped the same way in its third
+pass at ``g_level[4].u_tree_stage.leaf[17]``'s D pin, and the third attempt was stopped. The ECO
+is not in the signed-off layout, and the router's behaviour on an ECO of this size (8,000
+violations from 1,100 rerouted nets) is not yet explained.
+
+Not run: the drop with the SRAM power as the specification states it, which the sign-off command
+cannot be told.

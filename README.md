@@ -62,8 +62,10 @@ each seen to fail on a planted defect (`make own-bad`).
 Open (`signoff/pending` lists each with its figure): setup at SS in func mode (-9.1 ps, four
 endpoints) and the static drop (3.10% against 2.4% at the nominal map, 4.01% at the shifted
 map, worst at the register files in the east corners, with M8 and M9 at the rules' widest
-straps). The timing ECO (`make eco`, `flow/eco.tcl`) repairs timing on the routed database and
-repeats its route when a pin is left without access (DRT-1231).
+straps). The timing ECO (`make eco`, `flow/eco.tcl`) on whole run 4's database reaches setup
++6.4 ps and hold +5.1 ps in its own session with 28 changed cells, but its detailed route stops on
+DRT-1231 in the third pass, each time at another untouched pin, so the routed database of whole
+run 4 stands without it.
 
 ## Use
 ## Use
@@ -80,7 +82,7 @@ It runs `signoff run signoff/numazu_fse.toml --only lock,design,bench,coverage,m
 Other targets: `make xcheck` (four-state check), `make synth`, `make floorplan`,
 `make place`, `make check-place`, `make check-floorplan`, `make image`, and the back-end
 stages `make scan`, `make cts`, `make grt`, `make route`, `make gds`, `make flush`,
-`make eco` (timing ECO on the routed database),
+`make eco` (timing ECO on the routed database; its detailed route does not complete yet),
 `make signoff` (the own measurements and the whole sign-off run; `SIGNOFF_ARGS=--record`
 renews `runs/signoff.csv`), `make signoff-shifted` (power and drop at the shifted bump map),
 `make own-bad` and `make ir-map`. The back end takes about two hours on 8 threads,
