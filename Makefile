@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	VERILOG_FILES="$(abspath $(RTL))"
 
 .PHONY: all test synth floorplan place scan cts grt route final gds check-place check-floorplan bumps early ci clean
-.PHONY: eco signoff signoff-shifted signoff-own own-bad ir-map flush image xcheck
+.PHONY: views eco signoff signoff-shifted signoff-own own-bad ir-map flush image xcheck
 
 all: gds
 
@@ -108,23 +108,18 @@ final: $(RESULTS)/6_final.odb
 
 gds: $(RESULTS)/6_final.gds
 
-# timing ECO on the routed database (flow/eco.tcl), then the final report and stream-out of the ECO'd layout
+# timing ECO on the routed database (flow/eco.tcl): SLVT swaps in place, then the final report and stream-out
 ECO_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/eco
 ORFS_ECO = $(ORFS) FLOW_VARIANT=eco
-ECO_BLOCKED := $(abspath $(ECO_RESULTS))/blocked_cells.txt
-ECO_LOG := $(BUILD)/logs/asap7/$(DESIGN)/base/eco.log
+ECO_SETUP_TARGET_PS := 10
+ECO_HOLD_TARGET_PS := 10
 
-# a pin that the old wires leave without access (DRT-1231) stops the router; its cell is named and the ECO run
-# again, with the wires around that cell taken up as well
 $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl flow/sdc/func_scan.sdc
 	mkdir -p $(ECO_RESULTS)
-	rm -f $(ECO_BLOCKED)
-	for attempt in 1 2 3 4; do \
-	  if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco ECO_IN=$(abspath $<) \
-	    ECO_SPEF=$(abspath $(RESULTS))/6_final.spef ECO_OUT=$(abspath $@) ECO_BLOCKED=$(ECO_BLOCKED); then break; fi; \
-	  if ! grep -q 'DRT-1231' $(ECO_LOG) || [ $$attempt -eq 4 ]; then exit 1; fi; \
-	  sed -n 's|^\[ERROR DRT-1231\] Pin \(.*\)/[^/]* does not have access point$$|\1|p' $(ECO_LOG) >> $(ECO_BLOCKED); \
-	done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco ECO_IN=$(abspath $<) \
+	  ECO_SPEF=$(abspath $(RESULTS))/6_final.spef ECO_OUT=$(abspath $@) \
+	  ECO_SETUP_TARGET_PS=$(ECO_SETUP_TARGET_PS) ECO_HOLD_TARGET_PS=$(ECO_HOLD_TARGET_PS)
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
@@ -136,11 +131,32 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 eco: $(ECO_RESULTS)/6_final.gds
 
 # own measurements and the chain flush, on the final database
-# the final layout: the routed database, or the ECO's with VARIANT=eco (its detailed route stops on DRT-1231 so far)
-VARIANT ?= base
+# the final layout: the timing ECO's, or the routed database before it with VARIANT=base
+VARIANT ?= eco
 FINAL := $(BUILD)/results/asap7/$(DESIGN)/$(VARIANT)
 OWN := $(abspath $(BUILD))/own
 MEASURE = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/measure/$(1).tcl RUN_LOG_NAME_STEM=measure_$(2) MEASURE_ODB=$(abspath $(3)).odb
+
+# hand-off views of the final layout; the timing models are written from constraints without the driving cell,
+# one corner a session
+VIEWS := $(BUILD)/views
+VIEW = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=view_$(1)_$(2) VIEW_KIND=$(1) VIEW_CORNER=$(2) \
+	VIEW_ODB=$(abspath $(FINAL))/6_final.odb VIEW_SPEF=$(abspath $(FINAL))/6_final.spef VIEW_OUT=$(abspath $(3))
+
+views: $(FINAL)/6_final.gds
+	mkdir -p $(VIEWS)
+	for mode in func func_scan shift; do sed '/^set_driving_cell/d' flow/sdc/$$mode.sdc > $(VIEWS)/$$mode.model.sdc; done
+	$(call VIEW,lef,typical,$(VIEWS)/$(DESIGN).lef)
+	for corner in slow typical fast; do \
+	  $(call VIEW,lib,$$corner,$(VIEWS)/$(DESIGN)_$$corner.lib) \
+	    VIEW_SDC="$(abspath $(VIEWS))/func.model.sdc $(abspath $(VIEWS))/func_scan.model.sdc"; \
+	done
+	cp $(FINAL)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(FINAL)/6_final.v $(VIEWS)/$(DESIGN).v
+	cp $(FINAL)/6_final.spef $(VIEWS)/$(DESIGN).spef
+	cp flow/sdc/func.sdc flow/sdc/func_scan.sdc flow/sdc/shift.sdc $(VIEWS)/
+	rm -f $(VIEWS)/*.model.sdc
+	ls -l $(VIEWS)
 
 $(FINAL)/6_final.v: $(FINAL)/6_final.odb
 

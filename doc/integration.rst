@@ -198,10 +198,13 @@ Hand-off views
    * - GDS
      - final layout of the slice
    * - LEF
-     - abstract with pins, the reserved M7 tracks left free, and the M8 and
-       M9 supply shapes
+     - abstract with the pins and the VDD and VSS straps on M9, M1 to M6, M8
+       and M9 blocked over the whole slice, and M7 blocked only between the
+       reserved tracks (each reserved track is kept clear by half its wire
+       width plus the M7 spacing)
    * - Liberty
-     - timing model at the slow and fast corners, functional mode
+     - timing models at the slow, typical and fast corners, functional mode,
+       each written in a session that loads only its own corner
    * - netlist
      - final scan-inserted Verilog netlist
    * - SPEF
@@ -209,6 +212,11 @@ Hand-off views
    * - SDC
      - constraints for the functional and shift modes
 
-The list is what the Makefile builds. The SRAMs are the kit's abstract
-macros, so their cells in the GDS carry no real layout, and their timing (one
-typical view, derated by 10%) and power figures are estimates.
+``make views`` writes these into ``build/numazu_fse/views`` from the final
+layout (the timing ECO's). The timing models are written from a copy of the
+functional constraints without ``set_driving_cell``, because the model would
+otherwise count the driver into every input arc. The SRAMs are the kit's
+abstract macros, so their cells in the GDS carry no real layout, and their
+timing (one typical view, derated by 10%) and power figures are estimates.
+The power grid is defined by the flow's grid script and the two bump maps in
+the sign-off configuration.

@@ -1,6 +1,6 @@
-# Timing ECO on the routed database, with its extracted parasitics: slew and setup repair in the functional mode,
-# then hold repair with the crossings between clk_reg and clk_core checked as shift mode times them. Only changed
-# and moved cells, and the nets on and beside them, are routed again.
+# Timing ECO on the routed database: cells on the worst setup paths take their SLVT twin, which has the same outline
+# and pins, so no wire changes and no cell moves. A swap that would bring hold at the fast corner under the margin
+# is taken back.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_IN)
@@ -12,8 +12,15 @@ set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
-set_dont_use $::env(DONT_USE_CELLS)
+
+# the crossings' hold checks, which the functional SDC drops, are kept in view as in flow/repair.tcl
+unset_path_exceptions -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+unset_path_exceptions -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+
+set db [ord::get_db]
 set block [ord::get_db_block]
+set setup_target [expr {$::env(ECO_SETUP_TARGET_PS) * 1e-12}]
+set hold_target [expr {$::env(ECO_HOLD_TARGET_PS) * 1e-12}]
 
 proc eco_report {label} {
   utl::info FLW 980 [format "%s: setup WNS %.1f ps, hold WNS %.1f ps, slew violators %d" $label \
@@ -22,122 +29,97 @@ proc eco_report {label} {
 }
 eco_report "before the ECO"
 
-# what each cell and net is now, to find what the ECO touches
-set before_cells {}
-foreach inst [$block getInsts] {
-  dict set before_cells [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-}
-set before_nets {}
-foreach net [$block getNets] {
-  dict set before_nets [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getId }]]
-}
-
-remove_fillers
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 5 -skip_pin_swap
-eco_report "after slew and setup repair"
-
-# the crossings' hold checks, which the functional SDC drops, as in flow/repair.tcl
-unset_path_exceptions -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
-unset_path_exceptions -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
-eco_report "after hold repair, crossings included"
-detailed_placement
-check_placement -verbose
-
-# wires of every net whose pins changed or moved are taken up, and those nets routed again
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before_cells $name] &&
-      [dict get $before_cells $name] eq [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] $net }
-  }
-}
-# the old wires beside a moved cell can leave one of its pins no access point (DRT-1231), so the nets of every cell
-# within a micron of a changed one are routed again too
-set dbu [$block getDbUnitsPerMicron]
-set bin [expr {5 * $dbu}]
-set margin $dbu
-set bins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
-  set box [$inst getBBox]
-  for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
-    for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
-      dict lappend bins "$bx,$by" $inst
-    }
-  }
-}
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before_cells $name] ||
-      [dict get $before_cells $name] ne [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
-    lappend changed $inst
-  }
-}
-proc add_cells_beside {inst margin} {
-  upvar neighbours neighbours
-  global bins bin
-  set box [$inst getBBox]
-  set x1 [expr {[$box xMin] - $margin}]; set x2 [expr {[$box xMax] + $margin}]
-  set y1 [expr {[$box yMin] - $margin}]; set y2 [expr {[$box yMax] + $margin}]
-  for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
-    for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
-      if {![dict exists $bins "$bx,$by"]} continue
-      foreach other [dict get $bins "$bx,$by"] {
-        set obox [$other getBBox]
-        if {[$obox xMax] < $x1 || [$obox xMin] > $x2 || [$obox yMax] < $y1 || [$obox yMin] > $y2} continue
-        dict set neighbours [$other getName] $other
+# SLVT twin of a standard cell, where its outline and pin shapes are exactly the same
+proc pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
   }
+  return [lsort $shapes]
 }
-set neighbours {}
-foreach inst $changed {
-  add_cells_beside $inst $margin
+proc slvt_twin {master} {
+  global db
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> stem]} { return "" }
+  set twin [$db findMaster ${stem}SL]
+  if {$twin eq "NULL"} { return "" }
+  if {[$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} { return "" }
+  if {[pin_shapes $twin] ne [pin_shapes $master]} { return "" }
+  return $twin
 }
 
-# cells with a pin that an earlier attempt's router found without access (DRT-1231), one name a line; the nets of
-# every cell within three microns of them are routed again too
-set blocked 0
-if {[file exists $::env(ECO_BLOCKED)]} {
-  set blocked_file [open $::env(ECO_BLOCKED)]
-  foreach name [split [string trim [read $blocked_file]] \n] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { utl::error FLW 983 "blocked cell $name not found" }
-    add_cells_beside $inst [expr {3 * $dbu}]
-    incr blocked
-  }
-  close $blocked_file
-}
-foreach inst [dict values $neighbours] {
-  foreach iterm [$inst getITerms] {
+# cells of a path's data part: combinational standard cells that drive no clock net
+proc data_cells {path_end} {
+  set cells {}
+  foreach pin [[$path_end path] pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] $net }
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential]} continue
+    lappend cells $inst
   }
+  return $cells
 }
-utl::info FLW 982 "[llength $changed] changed cells, $blocked blocked cells, [dict size $neighbours] cells beside them"
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-  set name [$net getName]
-  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [lsort [lmap iterm [$net getITerms] { $iterm getId }]]} {
-    dict set touched $name $net
-  }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-utl::info FLW 981 "[dict size $touched] nets to route again"
 
-global_route -end_incremental -resistance_aware
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+proc hold_slack_at {inst} {
+  set worst 1.0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    foreach path_end [find_timing_paths -through $pin -path_delay min -scenes fast -group_path_count 1] {
+      set worst [expr {min($worst, [$path_end slack])}]
+    }
+  }
+  return $worst
+}
+
+set swapped 0
+set taken_back 0
+set tried {}
+for {set round 1} {$round <= 20} {incr round} {
+  set path_ends [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max [sta::time_sta_ui $setup_target] -sort_by_slack]
+  if {[llength $path_ends] == 0} break
+  # names first: a swap retimes the design and frees the path objects
+  set candidates {}
+  foreach path_end $path_ends {
+    foreach inst [data_cells $path_end] {
+      set name [$inst getName]
+      if {![dict exists $tried $name]} { dict set candidates $name $inst }
+    }
+  }
+  set round_swaps 0
+  dict for {name inst} $candidates {
+    dict set tried $name 1
+    set master [$inst getMaster]
+    set twin [slvt_twin $master]
+    if {$twin eq ""} continue
+    set hold_before [hold_slack_at $inst]
+    $inst swapMaster $twin
+    set hold_after [hold_slack_at $inst]
+    if {$hold_after < $hold_target && $hold_after < $hold_before} {
+      $inst swapMaster $master
+      incr taken_back
+      continue
+    }
+    incr swapped
+    incr round_swaps
+  }
+  eco_report "round $round, $round_swaps cells to SLVT"
+  if {$round_swaps == 0} break
+}
+utl::info FLW 981 "$swapped cells swapped to SLVT, $taken_back taken back for hold"
+eco_report "after the ECO"
+
+set still [find_timing_paths -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -slack_max 0]
+if {[llength $still] > 0} {
+  report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout}
+  utl::warn FLW 984 "[llength $still] or more setup endpoints still fail at the slow corner"
+}
 write_db $::env(ECO_OUT)

@@ -2,12 +2,12 @@ include = ["signoff/numazu_fse.limits.toml", "signoff/bumps_${bumps}.toml"]
 design = "design.json"
 
 # bump map: "nominal" has a bump 25 um from the lower-left corner in x and y, "shifted" moves it by half a pitch;
-# build is the flow's work folder; variant is the flow variant of the final layout: base, or eco for the timing
-# ECO's (make eco), which does not yet complete
+# build is the flow's work folder; variant is the flow variant of the final layout: eco for the timing ECO's (make
+# eco), or base for the routed database before it
 [vars]
 bumps = "nominal"
 build = "build/numazu_fse"
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "${build}/results/asap7/numazu_fse/base/1_2_yosys.v"
