@@ -139,7 +139,8 @@ on a register that the ECO did not touch. The retry (``Makefile``) named that ce
 the wires of every cell within 3 um as well; the next attempt stopped the same way in its third
 pass at ``g_level[4].u_tree_stage.leaf[17]``'s D pin, and the third attempt was stopped. The ECO
 is not in the signed-off layout, and the router's behaviour on an ECO of this size (8,000
-violations from 1,100 rerouted nets) is not yet explained.
+violations from 1,100 rerouted nets) is not yet explained. The run record "Timing ECO by
+threshold-voltage swap" replaces this ECO with one that routes nothing.
 
 Not run: the drop with the SRAM power as the specification states it, which the sign-off command
 cannot be told.

@@ -12,8 +12,8 @@ numazu_fse,latency_over_tree,9
 numazu_fse,lookups_per_us,1060.45
 numazu_fse,max_delays_ns,14.943
 numazu_fse,period_ns,0.943
-numazu_fse,power_mw,105.287
-numazu_fse,setup_slack_ns,-0.009112
+numazu_fse,power_mw,105.299
+numazu_fse,setup_slack_ns,0.011818
 numazu_fse,synth_cells,36792
 numazu_fse,timed_endpoints,36520
 numazu_fse,wire_length_um,604658
