@@ -12,7 +12,7 @@ The placement timing run is the run record "Placement after the select
 split", in which no path of the policer met less than zero slack at SS. The
 floorplan check has run on that placement. The rows that rest on the ir
 check at both bump maps are still open, because the drop is over the limit in
-whole runs 4 and 5. Testbench runs are named by their plusarg.
+whole runs 4 to 6. Testbench runs are named by their plusarg.
 
 .. list-table::
    :header-rows: 1

@@ -7,12 +7,12 @@ numazu_fse,core_area_um2,30934.8
 numazu_fse,die_area_um2,32517.4
 numazu_fse,excepted_endpoints,1070
 numazu_fse,exceptions,14
-numazu_fse,hold_slack_ns,0.000633
+numazu_fse,hold_slack_ns,0.010074
 numazu_fse,latency_over_tree,9
 numazu_fse,lookups_per_us,1060.45
 numazu_fse,max_delays_ns,14.943
 numazu_fse,period_ns,0.943
-numazu_fse,power_mw,105.299
+numazu_fse,power_mw,105.298
 numazu_fse,setup_slack_ns,0.011818
 numazu_fse,synth_cells,36792
 numazu_fse,timed_endpoints,36520

@@ -11,7 +11,7 @@ through a register port on its own 250 MHz clock. The block is built flat in ASA
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the final database of whole run 5 (`make image` on the timing ECO's database, with
+The picture shows the final database of whole run 6 (`make image` on the timing ECO's database, with
 the clock nets' wires drawn and the signal wires hidden): tree levels 1 to 4 as facing pairs on
 the north edge, level 5 and the rule banks on the south edge, the counter pairs in the east
 corners with the policer between them, key pins on the west edge and result pins on the east
@@ -21,29 +21,29 @@ on the left, VSS on the right, each scaled to its own worst drop, with the macro
 
 ## Targets and results
 
-Figures from whole run 5 (`signoff run`, both modes, on the timing ECO's database from commit
-639f5a2's flow, recorded in `runs/signoff.csv`), unless a row names another run.
+Figures from whole run 6 (`signoff run`, both modes, on the timing ECO's database from commit
+00dbb22's flow, recorded in `runs/signoff.csv`), unless a row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| throughput | 1,060 M lookups/s | 1,060.4 M/s (1000 keys per 1,000 cycles at 943 ps) | whole run 5 |
-| latency | at most 2L + 11 = 21 cycles | 19 cycles | whole run 5 |
-| cells | about 48,000 | 36,792 after synthesis, 52,589 routed (hold buffers, tree, repair) | whole run 5 |
-| setup, func, SS / TT / FF | met | +11.8 / +147.8 / +218.9 ps | whole run 5 |
-| setup, shift, SS | met | +4.52 ns | whole run 5 |
-| hold, func, SS / TT / FF | met | +16.1 / +15.3 / +4.9 ps | whole run 5 |
-| hold, shift, SS / TT / FF | met | +16.1 / +15.3 / +0.6 ps | whole run 5 |
-| slew, capacitance, fanout | met | met at every corner | whole run 5 |
-| clock slew at TT | at most 60 ps | 42.9 ps (signoff's clocks check) | whole run 5 |
-| clk_core skew, SS / TT / FF | (own measurement) | 78.3 / 51.6 / 49.1 ps, insertion 415 / 306 / 245 ps | `make signoff-own`, whole run 5 |
-| die | aspect 1.6 | 228.096 x 142.560 um, 32,517 um2 | whole run 5 |
-| utilization | 53% at placement | 54.0% placed (scan-stitched), 58.1% routed | `make signoff-own`, whole run 5 |
-| SLVT share | at most 32% | 5.1% (2,664 of 52,589 cells) | `make signoff-own`, whole run 5 |
-| static IR drop | 2.4% at the workload's power | VDD 2.75%, VSS 3.10% at the nominal bump map; 2.91% and 4.01% at the shifted map (open) | whole run 5, shifted run |
-| DRC, LVS | clean | DRC clean in the deck's windows; LVS clean (signoff's trace of the GDS to the cells' pins; the kit has no LVS deck); the router's check clean | whole run 5 |
-| power, power-virus workload | (figure) | 105.3 mW at TT, 92 mW of it in the SRAMs (Liberty clock power plus the specification's figures) | whole run 5 |
+| throughput | 1,060 M lookups/s | 1,060.4 M/s (1000 keys per 1,000 cycles at 943 ps) | whole run 6 |
+| latency | at most 2L + 11 = 21 cycles | 19 cycles | whole run 6 |
+| cells | about 48,000 | 36,792 after synthesis, 52,589 routed (hold buffers, tree, repair) | whole run 6 |
+| setup, func, SS / TT / FF | met | +11.8 / +147.8 / +218.9 ps | whole run 6 |
+| setup, shift, SS | met | +4.52 ns | whole run 6 |
+| hold, func, SS / TT / FF | met | +16.1 / +18.7 / +10.1 ps | whole run 6 |
+| hold, shift, SS / TT / FF | met | +16.1 / +18.7 / +10.1 ps | whole run 6 |
+| slew, capacitance, fanout | met | met at every corner | whole run 6 |
+| clock slew at TT | at most 60 ps | 42.9 ps (signoff's clocks check) | whole run 6 |
+| clk_core skew, SS / TT / FF | (own measurement) | 78.3 / 51.6 / 49.1 ps, insertion 415 / 306 / 245 ps | `make signoff-own`, whole run 6 |
+| die | aspect 1.6 | 228.096 x 142.560 um, 32,517 um2 | whole run 6 |
+| utilization | 53% at placement | 54.0% placed (scan-stitched), 58.1% routed | `make signoff-own`, whole run 6 |
+| SLVT share | at most 32% | 5.1% (2,663 of 52,589 cells) | `make signoff-own`, whole run 6 |
+| static IR drop | 2.4% at the workload's power | VDD 2.75%, VSS 3.10% at the nominal bump map; 2.91% and 4.01% at the shifted map (open) | whole run 6, shifted run |
+| DRC, LVS | clean | DRC clean in the deck's windows; LVS clean (signoff's trace of the GDS to the cells' pins; the kit has no LVS deck); the router's check clean | whole run 6 |
+| power, power-virus workload | (figure) | 105.3 mW at TT, 92 mW of it in the SRAMs (Liberty clock power plus the specification's figures) | whole run 6 |
 
-The design is not signed off: whole run 5 gives SIGNOFF OPEN with the static drop as the only
+The design is not signed off: whole run 6 gives SIGNOFF OPEN with the static drop as the only
 open check in `signoff/pending`. SRAM timing and power rest on the kit's typical-only views
 (timing with a 10% derate), so every figure through an SRAM is an estimate. The drop is judged
 at 105.3 mW, because the sign-off power check adds the specification's SRAM figures to the
@@ -58,8 +58,8 @@ Closed: the specification (`doc/`), the reference model, the RTL at full size wi
 TREE_LEVELS 5, the testbench with twelve runs, coverage and mutants in CI; the four-state
 check; constraints for the `func` and `shift` modes; the floorplan, power grid, scan stitching
 into 16 chains with a lockup latch, the clock tree, resistance-aware global route, detailed
-route (no router violation, no open or short), the timing ECO (171 cells swapped to SLVT in
-place, no wire changed), GDS, DRC in the deck's windows, LVS; setup and hold in both modes at
+route (no router violation, no open or short), the timing ECO (171 cells swapped to SLVT for
+setup and 43 to RVT for hold, in place, no wire changed), GDS, DRC in the deck's windows, LVS; setup and hold in both modes at
 every corner, slew; own measurements (SLVT share, utilization, clock skew and insertion, scan
 flush), each seen to fail on a planted defect (`make own-bad`); the hand-off views (`make
 views`).
