@@ -59,8 +59,8 @@ TREE_LEVELS 5, the testbench with twelve runs, coverage and mutants in CI; the f
 check; constraints for the `func` and `shift` modes; the floorplan, power grid, scan stitching
 into 16 chains with a lockup latch, the clock tree, resistance-aware global route, detailed
 route (no router violation, no open or short), the timing ECO (171 cells swapped to SLVT for
-setup and 43 to RVT for hold, in place, no wire changed), GDS, DRC in the deck's windows, LVS; setup and hold in both modes at
-every corner, slew; own measurements (SLVT share, utilization, clock skew and insertion, scan
+setup and 43 to RVT for hold, in place, no wire changed), GDS, DRC in the deck's windows, LVS;
+setup and hold in both modes at every corner, slew; own measurements (SLVT share, utilization, clock skew and insertion, scan
 flush), each seen to fail on a planted defect (`make own-bad`); the hand-off views (`make
 views`).
 
@@ -68,7 +68,6 @@ Open (`signoff/pending` lists it with its figure): the static drop (3.10% agains
 nominal map, 4.01% at the shifted map, worst at the register files in the east corners, with M8
 and M9 at the rules' widest straps).
 
-## Use
 ## Use
 
 Tools needed on the path: `signoff` (the project's sign-off command), OpenROAD and
@@ -90,7 +89,7 @@ renews `runs/signoff.csv`), `make signoff-shifted` (power and drop at the shifte
 `make own-bad` and `make ir-map`. The back end takes about two hours on 8 threads,
 most of it in detailed routing (83 min); the ECO and the views take about 7 minutes more. CI (`.ci/run`) runs the test command, the four-state
 check, the flow through global placement with its checks, the own measurements on planted
-defects, and signoff's early checks on the placed database; it took 11 minutes on this machine.
+defects, and signoff's early checks on the placed database; it took 9 minutes on this machine (clean clone of commit 253b61b).
 
 ## Layout of the repository
 
