@@ -86,10 +86,11 @@ stages `make scan`, `make cts`, `make grt`, `make route`, `make gds`, `make flus
 `build/numazu_fse/views`),
 `make signoff` (the own measurements and the whole sign-off run; `SIGNOFF_ARGS=--record`
 renews `runs/signoff.csv`), `make signoff-shifted` (power and drop at the shifted bump map),
-`make own-bad` and `make ir-map`. The back end takes about two hours on 8 threads,
-most of it in detailed routing (83 min); the ECO and the views take about 7 minutes more. CI (`.ci/run`) runs the test command, the four-state
-check, the flow through global placement with its checks, the own measurements on planted
-defects, and signoff's early checks on the placed database; it took 9 minutes on this machine (clean clone of commit 253b61b).
+`make own-bad` and `make ir-map`. The back end takes about two hours on 8 threads, most of
+it in detailed routing (83 min), and the ECO and the views about 7 minutes more. CI
+(`.ci/run`) runs the test command, the four-state check, the flow through global placement
+with its checks, the own measurements on planted defects, and signoff's early checks on the
+placed database. On a clean clone of commit 253b61b it took 9 minutes on this machine.
 
 ## Layout of the repository
 
