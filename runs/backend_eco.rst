@@ -100,5 +100,13 @@ gatesim, equivalence and the rest pass on the swapped database. The worst setup 
 bank B's low SRAM into ``u_verifier.g_select[1].data_q[0][54]``, and the worst hold at FF is
 ``u_key_pipe.g_stage[5].g_key.key_q[78]`` into ``g_stage[6]``.
 
+Rebuild
+-------
+
+``make eco`` on a clean clone of commit 76de3d1, with an empty build folder and 8 threads, took
+107.5 minutes from synthesis to the ECO's GDS. Its scan netlist, global-route slack (+25.45 ps),
+final netlists of the routed and the ECO variants, and the ECO's DEF were the same to the byte as
+those of whole run 6, and its ECO log showed the same swaps.
+
 Not checked: the swaps' effect on leakage, which the power check reads at TT only (214 cells
 changed in 52,589).
