@@ -86,12 +86,12 @@ stages `make scan`, `make cts`, `make grt`, `make route`, `make gds`, `make flus
 `build/numazu_fse/views`),
 `make signoff` (the own measurements and the whole sign-off run; `SIGNOFF_ARGS=--record`
 renews `runs/signoff.csv`), `make signoff-shifted` (power and drop at the shifted bump map),
-`make own-bad` and `make ir-map`. From a clean checkout, `make eco` took 108 minutes on 8 threads, most
-of it in detailed routing, and rebuilt whole run 6's database to the byte; the views take 2
-minutes more. CI
-(`.ci/run`) runs the test command, the four-state check, the flow through global placement
-with its checks, the own measurements on planted defects, and signoff's early checks on the
-placed database. On a clean clone of commit 253b61b it took 9 minutes on this machine.
+`make own-bad` and `make ir-map`. From a clean checkout, `make eco` took 108 minutes on 8
+threads, most of it in detailed routing, and rebuilt whole run 6's database to the byte; the
+views take 2 minutes more. CI (`.ci/run`) runs the test command, the four-state check, the flow
+through global placement with its checks, the own measurements on planted defects, and
+signoff's early checks on the placed database. On a clean clone of commit 253b61b it took 9
+minutes on this machine.
 
 ## Layout of the repository
 
