@@ -78,7 +78,7 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_4_place_resized.odb
 scan: $(RESULTS)/3_place.odb
 
 # clock tree and timing repair
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl flow/repair.tcl flow/sdc/func.sdc
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl flow/repair.tcl flow/scan_order.tcl flow/sdc/func.sdc
 	$(ORFS) do-4_1_cts do-4_cts
 
 cts: $(RESULTS)/4_cts.odb
@@ -166,6 +166,7 @@ flush: $(FINAL)/6_final.v
 signoff-own: $(FINAL)/6_final.gds own-bad
 	mkdir -p $(OWN)
 	$(call MEASURE,vt_share,vt_share,$(FINAL)/6_final)
+	$(call MEASURE,hold_buffers,hold_buffers,$(FINAL)/6_final)
 	$(call MEASURE,utilization,utilization_place,$(RESULTS)/3_place)
 	$(call MEASURE,utilization,utilization_final,$(FINAL)/6_final)
 	for mode in func shift; do \

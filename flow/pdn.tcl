@@ -16,7 +16,9 @@ set m7_offset [expr {double($first_gap - $core_left) / [$block getDbUnitsPerMicr
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 at 2.7 um: at 5.4 um a cell could sit 2.7 um along its 18 nm rails from the nearest strap, and the clock
+# buffers beside the counter register files read 4 to 5 mV more drop than the cells around them
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.16 -pitch 1.92 -offset $m7_offset
 # M8 and M9 at the deck's widest strap (2 um) and the spacing that long straps need (1 um), so each rail covers a
@@ -33,6 +35,17 @@ add_pdn_connect -grid core -layers {M7 M8}
 # likewise for V8, whose default array fails the stream-out check
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# macros: their M4 rails meet the M5 straps
+# register files: their M4 rails run the macro's whole width, and the core's M5 crossed an 8.36 um macro only once
+# or twice a net, which left 7 to 10 mV of drop inside each one. Their own M5 and M6 straps, and via arrays down to
+# the rails, feed each rail every 0.96 um.
+define_pdn_grid -name register_files -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeregfile_64x64} \
+  -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.12 -pitch 0.96 -offset 0.2
+add_pdn_stripe -grid register_files -layer M6 -width 0.288 -spacing 0.096 -pitch 1.92 -offset 0.3
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
+add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch {0.08 0.08}
+
+# other macros: their M4 rails meet the M5 straps
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0} -default
 add_pdn_connect -grid macros -layers {M4 M5}

@@ -255,6 +255,8 @@ dict for {key pin_names} $sram_clocks {
 }
 global_connect
 
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # scan_en is left free here, so that the scan paths get hold repair; sign-off's modes hold it by case analysis
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports {scan_in[*]}]
@@ -267,8 +269,8 @@ unset_path_exceptions -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 unset_path_exceptions -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
 estimate_parasitics -placement
-# the key pipeline's stage-to-stage paths and the scan chains need a hold buffer on most of their 7,000 flops,
-# more than the default cap of a fifth of the instance count
+# the key pipeline's stage-to-stage paths need a hold buffer on most of their flops, more than the default cap of a
+# fifth of the instance count
 repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
