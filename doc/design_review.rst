@@ -12,7 +12,8 @@ The placement timing run is the run record "Placement after the select
 split", in which no path of the policer met less than zero slack at SS. The
 floorplan check has run on that placement. The rows that rest on the ir
 check at both bump maps are still open, because the drop is over the limit in
-whole runs 4 to 6. Testbench runs are named by their plusarg.
+whole runs 4 to 6. Testbench runs are named by their plusarg. A fault named
+after a run is planted by the sign-off faults check, and that run catches it.
 
 .. list-table::
    :header-rows: 1
@@ -62,8 +63,8 @@ whole runs 4 to 6. Testbench runs are named by their plusarg.
        takes a request only once it has seen it low. A command pending across
        a core reset ends with ``reg_ack`` and the sticky aborted bit.
        ``rst_reg_n`` was lengthened.
-     - test=reset_crossing, test=reset_reg, test=reset_core,
-       test=reset_both
+     - test=reset_crossing, test=reset_reg (fault
+       ``reg_reset_skips_ack_wait``), test=reset_core, test=reset_both
    * - 5. ``key_ready`` into reset
      - A synchronous-reset ``key_ready`` stayed high up to the edge at which
        the reset applied, so a key was taken and then lost with no result.
@@ -71,7 +72,7 @@ whole runs 4 to 6. Testbench runs are named by their plusarg.
      - ``key_ready`` takes its next value from the synchronizer, so it falls
        at the edge at which the internal reset asserts. Keys in flight are
        dropped, as the interface states.
-     - test=reset_core
+     - test=reset_core (fault ``key_ready_internal_reset``)
    * - 6. Policer refill in one stage
      - Subtract, 8x16 multiply, exponent shift and saturate in one stage took
        about 1,045 ps with every cell SLVT, against 943 ps.
@@ -79,7 +80,8 @@ whole runs 4 to 6. Testbench runs are named by their plusarg.
      - Elapsed ticks in one stage, the multiply over the next two, token write
        and result at edge 2L + 9. Latency is 2L + 9, and four policer updates
        are forwarded.
-     - test=power_virus (latency 19 at five levels), test=back_to_back,
+     - test=power_virus (latency 19 at five levels), test=back_to_back
+       (faults ``counter_update_forward`` and ``policer_update_forward``),
        placement timing run (slow corner)
    * - 7. Register-file hot spot
      - Five register files drawing 15 mW at 1.25 times in about 1,400 um2,
@@ -157,7 +159,7 @@ whole runs 4 to 6. Testbench runs are named by their plusarg.
      - serious
      - Each group is gated by protocol: ports on 6 or 17, TCP flags on 6,
        ICMP on 1, or on 58 with the IPv6 flag.
-     - test=directed
+     - test=directed (fault ``tcp_flags_any_protocol``)
    * - 16. Reset synchronizer's first stage drove logic
      - A metastable release could accept a key that the still-active internal
        reset then cleared.
@@ -193,7 +195,7 @@ whole runs 4 to 6. Testbench runs are named by their plusarg.
        one tick's rate.
      - serious
      - The minimum tick shift k is 2, and smaller values act as 2.
-     - test=back_to_back
+     - test=back_to_back, test=directed (fault ``short_tick_shift``)
 
 The review found these sound: the stage map and one key per cycle, command
 ordering against keys at every table, the forwarding distances, the field

@@ -1,4 +1,4 @@
-include = ["signoff/numazu_fse.limits.toml", "signoff/bumps_${bumps}.toml"]
+include = ["signoff/numazu_fse.limits.toml", "signoff/bumps_${bumps}.toml", "signoff/faults.toml"]
 design = "design.json"
 
 # bump map: "nominal" has a bump 25 um from the lower-left corner in x and y, "shifted" moves it by half a pitch;
