@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	VERILOG_FILES="$(abspath $(RTL))"
 
 .PHONY: all test synth floorplan place scan cts grt route final gds check-place check-floorplan bumps early ci clean
-.PHONY: views eco signoff signoff-shifted signoff-own own-bad ir-map flush image xcheck
+.PHONY: views eco signoff signoff-shifted signoff-own own-bad ir-map flush image xcheck bumps-slices ir-slices bump-currents
 
 all: gds
 
@@ -153,17 +153,60 @@ views: $(FINAL)/6_final.gds
 	done
 	cp $(FINAL)/6_final.gds $(VIEWS)/$(DESIGN).gds
 	cp $(FINAL)/6_final.v $(VIEWS)/$(DESIGN).v
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan_chains.tcl RUN_LOG_NAME_STEM=scan_chains \
+	  CHAINS_ODB=$(abspath $(FINAL))/6_final.odb CHAINS_OUT=$(abspath $(VIEWS))/$(DESIGN).scan_chains.tsv
 	cp $(FINAL)/6_final.spef $(VIEWS)/$(DESIGN).spef
 	cp flow/sdc/func.sdc flow/sdc/func_scan.sdc flow/sdc/shift.sdc $(VIEWS)/
 	rm -f $(VIEWS)/*.model.sdc
 	ls -l $(VIEWS)
 
+# own checks of the hand-off views, with no flow prerequisite so that they never start a rebuild
+# views-check compares each timing model with flat timing of the netlist and its parasitics under the same
+# constraints, and the abstract with the final database. views-bad runs the checks on copies of the views with one
+# defect each (a slower arc, a moved pin, a covered reserved track), and each must name its defect in a FAIL line.
+.PHONY: views-check views-bad
+VIEWS_CHECK ?= $(OWN)/views
+CHECK_VIEW = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_$(1).tcl RUN_LOG_NAME_STEM=$(2) \
+	CHECK_ODB=$(abspath $(FINAL))/6_final.odb CHECK_VIEWS=$(abspath $(3)) CHECK_LEF=$(abspath $(3))/$(DESIGN).lef
+
+views-check:
+	status=0; \
+	$(call CHECK_VIEW,lef,check_lef,$(VIEWS)) || status=1; \
+	for corner in slow typical fast; do \
+	  $(call CHECK_VIEW,liberty,check_liberty_$$corner,$(VIEWS)) CHECK_CORNER=$$corner \
+	    CHECK_OUT=$(abspath $(VIEWS_CHECK))/$$corner || status=1; \
+	done; \
+	exit $$status
+
+views-bad:
+	mkdir -p $(VIEWS_CHECK)/bad
+	for kind in arc pin track; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/own/bad_views.tcl RUN_LOG_NAME_STEM=bad_views_$$kind \
+	    BAD_KIND=$$kind BAD_FROM=$(abspath $(VIEWS)) BAD_DIR=$(abspath $(VIEWS_CHECK))/bad/$$kind; \
+	  case $$kind in \
+	    arc) check=liberty; defect='res_valid setup';; \
+	    pin) check=lef; defect='key_valid';; \
+	    track) check=lef; defect='reserved M7 track';; \
+	  esac; \
+	  if $(call CHECK_VIEW,$$check,bad_check_$$kind,$(VIEWS_CHECK)/bad/$$kind) CHECK_CORNER=typical \
+	      CHECK_OUT=$(abspath $(VIEWS_CHECK))/bad/$$kind/typical; then \
+	    echo "FAIL: check_$$check passed the $$kind defect"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL: .*$$defect" $(LOGS)/bad_check_$$kind.log || { echo "FAIL: check_$$check named no $$kind defect"; exit 1; }; \
+	  echo "check_$$check rejects the $$kind defect: $$(grep -m1 "^FAIL: .*$$defect" $(LOGS)/bad_check_$$kind.log)"; \
+	done
+
 $(FINAL)/6_final.v: $(FINAL)/6_final.odb
 
-flush: $(FINAL)/6_final.v
+# the chain flush runs on the netlist that is handed off
+$(VIEWS)/$(DESIGN).v: $(FINAL)/6_final.v
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+flush: $(VIEWS)/$(DESIGN).v
 	tests/scan/flush.sh $<
 
-signoff-own: $(FINAL)/6_final.gds own-bad
+signoff-own: $(FINAL)/6_final.gds $(VIEWS)/$(DESIGN).v own-bad
 	mkdir -p $(OWN)
 	$(call MEASURE,vt_share,vt_share,$(FINAL)/6_final)
 	$(call MEASURE,hold_buffers,hold_buffers,$(FINAL)/6_final)
@@ -173,7 +216,7 @@ signoff-own: $(FINAL)/6_final.gds own-bad
 	  $(call MEASURE,clock_tree,clock_tree_$$mode,$(FINAL)/6_final) MEASURE_SDC=$(CURDIR)/flow/sdc/$$mode.sdc \
 	    MEASURE_SPEF=$(abspath $(FINAL))/6_final.spef MEASURE_OUT=$(OWN)/clock_tree_$$mode.txt; \
 	done
-	tests/scan/flush.sh $(FINAL)/6_final.v
+	tests/scan/flush.sh $(VIEWS)/$(DESIGN).v
 
 # each own measurement on a copy of a database with one defect: the measurement must print FAIL and exit non-zero
 BAD_FROM ?= $(FINAL)/6_final.odb
@@ -214,11 +257,16 @@ signoff-shifted: $(FINAL)/6_final.gds
 	  --out build/signoff/$(DESIGN).shifted || status=$$?; \
 	  $(MAKE) --no-print-directory ir-map IR_DIR=build/signoff/$(DESIGN).shifted/ir IR_MAP=runs/ir_map_shifted.png; exit $$status
 
-# the README's picture of the placed database; the GUI needs a display, so a virtual one is used without one
+# klayout's Python module draws the picture
+PYTHON_EXE ?= /opt/eda/bin/python3
+
+# the README's floorplan picture of the placed database, with macros and cells coloured by unit
 IMAGE_ODB ?= $(RESULTS)/3_place.odb
-image: $(IMAGE_ODB) flow/image.tcl flow/image_view.tcl
-	$(if $(DISPLAY),,xvfb-run -a) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/image.tcl RUN_LOG_NAME_STEM=image \
-	  IMAGE_ODB=$(abspath $(IMAGE_ODB)) IMAGE_PNG=$(CURDIR)/runs/layout.png
+image: $(IMAGE_ODB) flow/unit_map.tcl flow/floorplan_picture.py flow/voltage_map.py
+	mkdir -p $(OWN)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/unit_map.tcl RUN_LOG_NAME_STEM=unit_map \
+	  IMAGE_ODB=$(abspath $(IMAGE_ODB)) UNIT_MAP=$(OWN)/unit_map.tsv
+	$(PYTHON_EXE) flow/floorplan_picture.py --units $(OWN)/unit_map.tsv --out runs/layout.png
 
 # checks on the placed database
 check-place: $(RESULTS)/3_3_place_gp.odb
@@ -236,6 +284,35 @@ bumps: $(RESULTS)/2_floorplan.odb flow/bumps.tcl
 	  BUMP_ODB=$(abspath $<) BUMP_OFFSET=25 BUMP_FILE=$(CURDIR)/signoff/bumps_nominal.toml
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/bumps.tcl RUN_LOG_NAME_STEM=bumps_shifted \
 	  BUMP_ODB=$(abspath $<) BUMP_OFFSET=50 BUMP_FILE=$(CURDIR)/signoff/bumps_shifted.toml
+
+# the maps that eight abutted slices see in the integration notes' example: the first column's x offset and the
+# supply of its bump at y = 25 um
+SLICE_MAPS := 25:VSS 45:VSS 45:VDD 15:VSS 15:VDD 35:VDD 5:VDD
+bumps-slices: $(RESULTS)/2_floorplan.odb flow/bumps.tcl
+	for map in $(SLICE_MAPS); do \
+	  offset=$${map%:*}; net=$${map#*:}; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/bumps.tcl RUN_LOG_NAME_STEM=bumps_x$${offset}_$$net BUMP_ODB=$(abspath $<) \
+	    BUMP_OFFSET=25 BUMP_OFFSET_X=$$offset BUMP_FIRST_NET=$$net \
+	    BUMP_FILE=$(CURDIR)/signoff/bumps_x$${offset}_$$(echo $$net | tr A-Z a-z).toml; \
+	done
+
+# the power and drop checks at each slice's map, on the final layout
+ir-slices: $(FINAL)/6_final.gds
+	for map in $(SLICE_MAPS); do \
+	  name=x$${map%:*}_$$(echo $${map#*:} | tr A-Z a-z); \
+	  signoff run signoff/$(DESIGN).toml --only power,ir -D bumps=$$name -D build=$(BUILD) -D variant=$(VARIANT) \
+	    -j $(NUM_CORES) --out build/signoff/$(DESIGN).$$name | grep -E '^(PASS|FAIL|OPEN) +ir|fail drop|pass drop' || true; \
+	  python3 -c "import json,sys; d=json.load(open(sys.argv[1])); print(sys.argv[2], *(i['name'] + ' ' + i['text'].split(' (')[0] for i in d['checks']['ir']['items']))" \
+	    build/signoff/$(DESIGN).$$name/report.json $$name; \
+	done
+
+# each bump's current at 1.25 times the workload's power, from the drop run at a bump map
+BUMP_MAP ?= nominal
+bump-currents:
+	for net in VDD VSS; do \
+	  python3 flow/bump_currents.py --sources signoff/bumps_$(BUMP_MAP).toml --net $$net \
+	    --currents $(IR_DIR)/$$net.current.csv; \
+	done
 
 early: $(RESULTS)/3_3_place_gp.odb
 	signoff run signoff/$(DESIGN).toml --early $<

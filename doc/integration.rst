@@ -186,6 +186,82 @@ for the chip's buses that cross the slice, over the whole die, and the slice
 puts none of its own wiring on those tracks. M8 and M9 carry only the slice's
 power mesh, and the top routes no signal on them over the slice.
 
+Power grid
+----------
+
+The slice's grid is built by the flow's grid script from the core's lower-left
+corner at (2.16, 2.16) um. Every strap runs the length of the core, or of the
+die on M8 and M9, and each pair below is listed in the order in which it
+repeats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 12 12 12 20 18
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Spacing (um)
+     - Pitch (um)
+     - First strap centre (um)
+     - Order
+   * - M1, M2
+     - horizontal rails
+     - 0.018
+     -
+     - 0.54
+     - y 2.16 (VSS)
+     - VSS, VDD on alternate row edges
+   * - M5
+     - vertical
+     - 0.12
+     - 0.072
+     - 2.7
+     - x 2.46 (VSS)
+     - VSS, VDD
+   * - M6
+     - horizontal
+     - 0.288
+     - 0.096
+     - 5.4
+     - y 2.673 (VSS)
+     - VSS, VDD
+   * - M7
+     - vertical
+     - 0.032
+     - 0.16
+     - 1.92
+     - x 2.416 (VSS)
+     - VSS, VDD, in the gaps between reserved tracks
+   * - M8
+     - horizontal
+     - 2.0
+     - 1.0
+     - 6.0
+     - y 3.16 (VSS)
+     - VSS, VDD
+   * - M9
+     - vertical
+     - 2.0
+     - 1.0
+     - 6.0
+     - x 3.16 (VSS)
+     - VSS, VDD
+
+The register files (counters and policer) have a grid of their own over each
+macro and a 1 um halo: M5 straps 0.12 um wide at 0.12 um spacing and a 0.96 um
+pitch, and M6 straps 0.288 um wide at 0.096 um spacing and a 1.92 um pitch,
+with via arrays down to their M4 rails. The other macros meet the core's M5
+straps through their M4 rails. Vias fill every crossing of two straps of one
+net (M2 to M5 as stacks on the rails). The V6 arrays use a cut pitch of
+0.08 um and the V8 arrays 0.114 um, since the deck rejects the default
+spacing there. M7 strap ends on the M8 straps along the north and south core
+edges are lengthened by 20 nm for the V7 enclosure rule.
+
+The LEF gives VDD and VSS as pins on every M9 strap. The top must land its
+bumps or its own distribution on these straps and route no signal on M8 or
+M9 over the slice.
+
 Hand-off views
 --------------
 

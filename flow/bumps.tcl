@@ -5,7 +5,15 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set pitch 50.0
 set pad 16.0
-set first [expr {double($::env(BUMP_OFFSET))}]
+set first_x [expr {double($::env(BUMP_OFFSET))}]
+set first_y $first_x
+if {[info exists ::env(BUMP_OFFSET_X)]} { set first_x [expr {double($::env(BUMP_OFFSET_X))}] }
+# the bump at the first offsets is VDD, or VSS where a slice sits an odd number of columns along the array
+set first_net VDD
+if {[info exists ::env(BUMP_FIRST_NET)]} { set first_net $::env(BUMP_FIRST_NET) }
+if {$first_net ni {VDD VSS}} {
+  utl::error FLW 951 "BUMP_FIRST_NET is '$first_net', not VDD or VSS"
+}
 
 # M9 straps of each supply
 set straps {VDD {} VSS {}}
@@ -25,12 +33,14 @@ set sources {VDD {} VSS {}}
 set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
 # a bump whose pad reaches over the die's edge feeds the straps beneath that part of its pad
-set first_index [expr {int(ceil((-$pad / 2 - $first) / $pitch))}]
-for {set column $first_index} {$first + $column * $pitch - $pad / 2 < $die_width} {incr column} {
-  for {set row $first_index} {$first + $row * $pitch - $pad / 2 < $die_height} {incr row} {
-    set x [expr {$first + $column * $pitch}]
-    set y [expr {$first + $row * $pitch}]
-    set net_name [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+set first_column [expr {int(ceil((-$pad / 2 - $first_x) / $pitch))}]
+set first_row [expr {int(ceil((-$pad / 2 - $first_y) / $pitch))}]
+set other_net [expr {$first_net eq "VDD" ? "VSS" : "VDD"}]
+for {set column $first_column} {$first_x + $column * $pitch - $pad / 2 < $die_width} {incr column} {
+  for {set row $first_row} {$first_y + $row * $pitch - $pad / 2 < $die_height} {incr row} {
+    set x [expr {$first_x + $column * $pitch}]
+    set y [expr {$first_y + $row * $pitch}]
+    set net_name [expr {($column + $row) % 2 ? $other_net : $first_net}]
     foreach strap [dict get $straps $net_name] {
       lassign $strap x1 x2 y1 y2
       set centre [expr {($x1 + $x2) / 2.0 / $dbu}]
@@ -47,10 +57,10 @@ for {set column $first_index} {$first + $column * $pitch - $pad / 2 < $die_width
 }
 
 set out [open $::env(BUMP_FILE) w]
-puts $out "# written by flow/bumps.tcl from the M9 straps of the floorplan, bumps from $first um"
+puts $out "# written by flow/bumps.tcl from the M9 straps of the floorplan, a $first_net bump at $first_x, $first_y um"
 puts $out "\[power.sources\]"
 foreach net_name {VDD VSS} {
   puts $out "$net_name = \[[join [dict get $sources $net_name] {, }]\]"
 }
 close $out
-utl::info FLW 950 "bumps from $first um: [llength [dict get $sources VDD]] VDD and [llength [dict get $sources VSS]] VSS source points"
+utl::info FLW 950 "$first_net bump at $first_x, $first_y um: [llength [dict get $sources VDD]] VDD and [llength [dict get $sources VSS]] VSS source points"
