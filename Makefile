@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	VERILOG_FILES="$(abspath $(RTL))"
 
 .PHONY: all test synth floorplan place scan cts grt route final gds check-place check-floorplan bumps early ci clean
-.PHONY: views eco signoff signoff-shifted signoff-own own-bad ir-map flush image xcheck bumps-slices ir-slices bump-currents
+.PHONY: views eco signoff signoff-shifted signoff-own own-bad ir-map flush image xcheck bumps-slices ir-slices bump-currents ir-map-rails
 
 all: gds
 
@@ -251,6 +251,15 @@ ir-map: $(FINAL)/6_final.odb flow/macros.tcl flow/voltage_map.py
 signoff: $(FINAL)/6_final.gds signoff-own
 	status=0; signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -D variant=$(VARIANT) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=$$?; \
 	  $(MAKE) --no-print-directory ir-map; exit $$status
+
+# one picture per rail at 1.25 times the workload's power, red at the specification's 3% of 0.7 V
+ir-map-rails: $(FINAL)/6_final.odb flow/macros.tcl flow/voltage_map.py
+	mkdir -p $(OWN)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/macros.tcl RUN_LOG_NAME_STEM=macros MEASURE_ODB=$(abspath $<) MACROS_OUT=$(OWN)/macros.tsv
+	python3 flow/voltage_map.py --net VDD=0.7:$(IR_DIR)/VDD.voltage.csv --macros $(OWN)/macros.tsv \
+	  --scale 1.25 --full-scale 21 --out runs/ir_map_vdd.png
+	python3 flow/voltage_map.py --net VSS=0:$(IR_DIR)/VSS.voltage.csv --macros $(OWN)/macros.tsv \
+	  --scale 1.25 --full-scale 21 --out runs/ir_map_vss.png
 
 signoff-shifted: $(FINAL)/6_final.gds
 	status=0; signoff run signoff/$(DESIGN).toml --only power,ir -D bumps=shifted -D build=$(BUILD) -D variant=$(VARIANT) -j $(NUM_CORES) \

@@ -280,7 +280,13 @@ Hand-off views
        width plus the M7 spacing)
    * - Liberty
      - timing models at the slow, typical and fast corners, functional mode,
-       each written in a session that loads only its own corner
+       each written in a session that loads only its own corner, with the
+       sign-off derates already in every arc, so the top must not derate the
+       block again; each output has a late and an early clock-to-output arc
+       (Liberty modes ``late`` and ``early``)
+   * - scan chains
+     - each chain's ports, length, domains and elements in shift order with
+       their polarity, for the tester program
    * - netlist
      - final scan-inserted Verilog netlist
    * - SPEF
@@ -289,9 +295,16 @@ Hand-off views
      - constraints for the functional and shift modes
 
 ``make views`` writes these into ``build/numazu_fse/views`` from the final
-layout (the timing ECO's). The timing models are written from a copy of the
-functional constraints without ``set_driving_cell``, because the model would
-otherwise count the driver into every input arc. The SRAMs are the kit's
+layout (the timing ECO's). The timing models are written by the flow's own
+model writer from flat timing of the routed netlist with its SPEF, under a
+copy of the functional constraints without ``set_driving_cell``, because the
+model would otherwise count the driver into every input arc. Input setup and
+hold are taken at zero input slew. ``make views-check`` compares each model
+with flat timing under the same constraints (1% or 2 ps for every port) and
+the LEF with the database, and ``make views-bad`` shows both checks failing on
+a planted defect. The GDS, netlist and SPEF are copies of the final layout's,
+which the whole sign-off run judges on the same database (drc, lvs, equiv,
+gatesim and parasitics). The SRAMs are the kit's
 abstract macros, so their cells in the GDS carry no real layout, and their
 timing (one typical view, derated by 10%) and power figures are estimates.
 The power grid is defined by the flow's grid script and the two bump maps in

@@ -8,8 +8,8 @@ rules into a range-expanded decision tree and a precedence-ordered rule table.
 The block walks the tree for every packet header key, verifies up to two
 candidate rules, enforces the winner's action, and updates the winner's
 counter and policer. It is built in ASAP7 at 1.06 GHz (SS, 0.63 V, 100 C) as
-one flat level, ``numazu_fse``, of about 48,000 cells and 14 SRAMs (five tree
-levels).
+one flat level, ``numazu_fse``, of 36,792 cells after synthesis and 14 SRAMs
+(five tree levels).
 
 Function and data flow
 ----------------------
@@ -374,6 +374,14 @@ comes nearest 48,000 cells. The plan's value was 4. The flow's synthesis
 
 TREE_LEVELS is therefore 5, with a latency of 19 cycles and 14 SRAMs. The
 counts per unit are in the project's run records.
+
+The requirements estimated the block at about 48,000 cells, and the measured
+size replaces that estimate. Five levels are the deepest allowed and so the
+nearest to it. The RTL timing fix that moved the select into the SRAM-to-flop
+stages (commit 0c903f5) took flat synthesis at five levels from 43,207 to
+36,806 cells, and the frozen RTL gives 36,792. Hold buffers, the clock tree
+and timing repair bring the routed block to ROUTED_CELLS cells. No logic is
+added to reach a size, so the block stays below the estimate.
 
 Timing budget
 -------------

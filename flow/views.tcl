@@ -52,4 +52,4 @@ foreach sdc $::env(VIEW_SDC) {
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_SPEF)
 report_checks -path_delay min_max -format end
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(VIEW_OUT)
+source [file join [file dirname [info script]] timing_model.tcl]

@@ -4,8 +4,9 @@
 Inputs are the check's NET.voltage.csv files (one row per instance pin, with its location and
 voltage) and a list of macro outlines. Each panel is one supply net over the whole die: the
 worst drop among the pins in each 2 um square, from dark blue (none) through green and yellow to
-red (the panel's largest drop), with macro outlines in white. Squares without a pin are grey.
-The script prints each panel's largest drop and where it lies; the PNG carries no text.
+red (the panel's largest drop, or --full-scale), with macro outlines in white. Squares without a
+pin are grey. --scale multiplies every drop, since static drop is linear in the current. The
+script prints each panel's largest drop and where it lies; the PNG carries no text.
 
     flow/voltage_map.py --net VDD=0.7:ir/VDD.voltage.csv --net VSS=0:ir/VSS.voltage.csv \
         --macros macros.tsv --out runs/ir_map.png
@@ -86,6 +87,9 @@ def main():
     parser.add_argument("--net", action="append", required=True, help="NAME=NOMINAL_V:VOLTAGE_CSV")
     parser.add_argument("--macros", required=True, help="lines of: name x0 y0 x1 y1 (um), the die first")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--scale", type=float, default=1.0, help="factor on every drop")
+    parser.add_argument("--supply", type=float, default=0.7, help="supply in V, for the drop in percent")
+    parser.add_argument("--full-scale", type=float, help="drop in mV drawn red, in place of each panel's largest")
     arguments = parser.parse_args()
 
     boxes = read_macros(arguments.macros)
@@ -103,8 +107,11 @@ def main():
         name, rest = entry.split("=", 1)
         nominal, path = rest.split(":", 1)
         grid, worst = read_drops(path, float(nominal), columns, rows)
-        peak = max(worst[0], 1e-9)
-        print(f"{name}: worst drop {worst[0] * 1e3:.2f} mV at {worst[1]} ({worst[2]:g}, {worst[3]:g}); "
+        grid = [[None if cell is None else cell * arguments.scale for cell in line] for line in grid]
+        worst = (worst[0] * arguments.scale, *worst[1:])
+        peak = max(worst[0], 1e-9) if arguments.full_scale is None else arguments.full_scale * 1e-3
+        print(f"{name}: worst drop {worst[0] * 1e3:.2f} mV ({worst[0] / arguments.supply * 100:.2f}% of {arguments.supply:g} V) "
+              f"at {worst[1]} ({worst[2]:g}, {worst[3]:g}) at {arguments.scale:g} times the power; "
               f"{sum(cell is not None for line in grid for cell in line)} of {columns * rows} squares hold a pin")
         left = index * (panel_width + GAP)
         for line in range(rows):
@@ -121,7 +128,7 @@ def main():
                 pixels[low_px][x] = pixels[high_px][x] = (255, 255, 255)
             for y in range(high_px, low_px + 1):
                 pixels[y][left_px] = pixels[y][right_px] = (255, 255, 255)
-        # colour bar under the panel, from no drop to the panel's largest
+        # colour bar under the panel, from no drop to the full scale
         for x in range(panel_width):
             for y in range(panel_height + GAP, height):
                 pixels[y][left + x] = colour(x / (panel_width - 1))

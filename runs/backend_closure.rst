@@ -1,0 +1,174 @@
+Closure: grid over the register files and scan chains by clock leaf
+===================================================================
+
+The locked limits now charge each SRAM at least its specification figure and no more than its
+Liberty view requires: ``power.macro_mw`` keeps only 0.65 mW on each 256x128 SRAM, so a 256x64
+SRAM counts 2.85 mW, a 256x128 3.5 mW and a register file 5.70 mW (its two clock pins). Whole
+run 6's database was judged again with these limits, its grid and placement were probed for the
+causes of the drop that remained, and whole run 7 rebuilt everything from a clean checkout with
+the fixes.
+
+Drop on whole run 6
+-------------------
+
+``signoff run --only power,ir`` at each bump map (``-D bumps=nominal`` and ``shifted``, each with
+its own ``--out``), on whole run 6's ECO database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Map
+     - VDD
+     - Worst VDD instance
+     - VSS
+     - Worst VSS instance
+   * - nominal
+     - 2.04% (14.3 mV)
+     - ``u_policers.u_sram`` (221.8, 71.2)
+     - 2.17% (15.2 mV)
+     - ``u_counters.g_sram[2].u_sram`` (201.1, 18.7)
+   * - shifted
+     - 2.15% (15.1 mV)
+     - ``u_policers.u_sram`` (221.8, 71.2)
+     - 2.89% (20.2 mV)
+     - ``clkbuf_sram_6`` (216.0, 138.8)
+
+Power is 71.9 mW at TT, 58.7 mW of it in the macros (whole run 6: 105.3 mW with 92 mW in the
+SRAMs). Only VSS at the shifted map is over 2.4%. The shifted map puts the nearest VSS bumps at
+(200, 50) and (150, 100) um, about 70 um from the north-east corner, where counter SRAMs 0 and 1
+sit. Each register file read 7 to 10 mV more than the cells around it (counter 1: 19.5 mV against
+10.0 mV nearby), and the SRAM clock buffers between counters 0 and 1, on the top row, 4 to 5 mV
+more than their neighbours.
+
+Scratch probes reran the check's own static analysis on the same database (the check's script,
+cell powers and sources), first with one group of layers at a tenth of its resistance, then with
+the grid taken up and built again by pdngen with the changes to be judged. Figures are VSS at the
+shifted map:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Worst
+     - Counter 1
+     - Policer
+   * - as built
+     - 20.25 mV
+     - 19.51 mV
+     - 15.36 mV
+   * - M4 at a tenth
+     - 19.89 mV
+     - 17.89 mV
+     - 12.36 mV
+   * - M5, V4, V5 at a tenth
+     - 16.98 mV
+     - 15.35 mV
+     - 11.76 mV
+   * - M6, V6 at a tenth
+     - 15.22 mV
+     - 13.33 mV
+     - 11.07 mV
+   * - M7, V7 at a tenth
+     - 17.04 mV
+     - 16.62 mV
+     - 13.63 mV
+   * - M8, M9, V7, V8 near zero
+     - 8.48 mV
+     - 5.59 mV
+     - 8.48 mV
+   * - grid over the register files
+     - 18.82 mV
+     - 16.16 mV
+     - 9.94 mV
+   * - M5 and M6 straps wider (0.216 and 0.544 um)
+     - 18.14 mV
+     - 16.50 mV
+     - 12.09 mV
+   * - both of the above
+     - 17.46 mV
+     - 15.51 mV
+     - 9.55 mV
+   * - grid over the register files, core M5 at 2.7 um
+     - 15.95 mV
+     - 15.95 mV
+     - 9.86 mV
+   * - the same, core M6 0.544 um wide
+     - 15.45 mV
+     - 15.45 mV
+     - 9.53 mV
+
+A register file's M4 rails run its whole 8.36 um width, and the core's M5 straps at a 5.4 um pitch
+crossed it once or twice a net, so most of each macro's current ran along 96 nm rails. The grid
+over the register files (M5 at 0.96 um and M6 at 1.92 um, via arrays to the rails, over each
+macro and its halo) took the policer from 15.4 to 9.9 mV. The worst point was then the SRAM clock
+buffer on the top row, which sat up to 2.7 um along its 18 nm rails from the nearest M5 strap;
+halving the core's M5 pitch removed that. Both are in ``flow/pdn.tcl``. The same probe read
+1.26% and 1.18% on VDD and 1.60% on VSS at the nominal map. With M8 and M9 near zero resistance
+the worst point fell to 3.9 mV, so most of what is left is the spread across the M8/M9 mesh
+from the bumps, which is at the deck's widest strap (2 um) and the spacing of long straps (1 um).
+Wider M6 straps gained 0.5 mV for 1.9 times the M6 that the grid takes from the buses, and were
+not used. Moving counter SRAMs 0 and 1 inward would shorten their distance to the shifted map's
+VSS bumps, but the probes showed the grid changes enough to meet the limit, so the floorplan was
+left as frozen.
+
+Hold buffers
+------------
+
+``flow/measure/hold_buffers.tcl`` sorts the hold buffers by the end points that each one feeds,
+through plain buffers and inverters (a buffer that feeds several classes is listed as shared).
+Whole run 6 has 11,835:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Whole run 6
+     - Whole run 7
+   * - scan shift only
+     - 3,753
+     - SCAN7
+   * - scan shift shared with the key delay line
+     - 1,915
+     - SHARED7
+   * - input ports
+     - 2,013
+     - PORT7
+   * - gate inputs (logic)
+     - 1,114
+     - GATE7
+   * - key delay line only
+     - 943
+     - KEY7
+   * - crossings (timed in phase in shift mode)
+     - 699
+     - CROSS7
+   * - SRAM inputs
+     - 108
+     - SRAM7
+   * - other, or shared between other classes
+     - 1,290
+     - OTHER7
+   * - all
+     - 11,835
+     - ALL7
+
+The scan chains dominate for a local reason. Stitched by location before the clock tree, 5,268
+scan links joined flops on different clock leaves and carried 6,503 hold buffers (1.23 a link),
+while the 2,986 links within one leaf carried 148 (0.05 a link). ``flow/scan_order.tcl`` now runs
+after the tree and before hold repair and orders each chain leaf by leaf, nearest flop next,
+keeping each chain's flops, the domain order, the lockup latch and whole synchronizers::
+
+    [INFO FLW-0984] scan: 8394 flops in 16 chains, links between clock leaves from 5362 to 1109, 97 buffers removed
+
+Hold repair after the tree then inserted 8,002 buffers (whole run 4's flow: about 11,200) and
+378 more at global route.
+
+Whole run 7
+-----------
+
+WHOLE7
+
+Not run or not closed
+---------------------
+
+NOTRUN7
