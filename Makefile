@@ -113,12 +113,15 @@ ECO_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/eco
 ORFS_ECO = $(ORFS) FLOW_VARIANT=eco
 ECO_SETUP_TARGET_PS := 10
 ECO_HOLD_TARGET_PS := 10
+# port registers within 40 ps of the mean clock arrival, against sign-off's 5% of the period (47 ps)
+ECO_SKEW_TARGET_PS := 40
 
 $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl flow/sdc/func_scan.sdc
 	mkdir -p $(ECO_RESULTS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco ECO_IN=$(abspath $<) \
 	  ECO_SPEF=$(abspath $(RESULTS))/6_final.spef ECO_OUT=$(abspath $@) \
-	  ECO_SETUP_TARGET_PS=$(ECO_SETUP_TARGET_PS) ECO_HOLD_TARGET_PS=$(ECO_HOLD_TARGET_PS)
+	  ECO_SETUP_TARGET_PS=$(ECO_SETUP_TARGET_PS) ECO_HOLD_TARGET_PS=$(ECO_HOLD_TARGET_PS) \
+	  ECO_SKEW_TARGET_PS=$(ECO_SKEW_TARGET_PS)
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 

@@ -1,6 +1,7 @@
-# Timing ECO on the routed database: cells on the worst setup paths take their SLVT twin, and cells on the worst
-# hold paths their RVT twin. A twin has the same outline and pins, so no wire changes and no cell moves. A swap that
-# would bring the other check under its target is taken back.
+# Timing ECO on the routed database: the clock gate and buffers above a late port register, and cells on the worst
+# setup paths, take their SLVT twin, and cells on the worst hold paths their RVT twin. A twin has the same outline
+# and pins, so no wire changes and no cell moves. A swap that would bring the other check under its target is taken
+# back.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_IN)
@@ -122,6 +123,101 @@ proc swap_rounds {delay scene target flavor with_registers other_delay other_sce
   }
   utl::info FLW 981 "$delay: $swapped cells swapped to $flavor, $taken_back taken back"
 }
+
+# port registers clocked late: port budgets count from the mean clock arrival at the port registers, and sign-off
+# allows each of them 5% of the period from that mean. Scan chains end where flow/scan_order.tcl leaves them, so a
+# chain's last flop can sit deep in a gated branch. The clock gate and buffers above such a register take their
+# SLVT twin, which moves only that gated branch.
+set skew_target [expr {$::env(ECO_SKEW_TARGET_PS) * 1e-12}]
+# the registers at the data ports, which the port budgets name; resets and scan_en are left out
+proc port_registers {clock} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![regexp {^(key_|res_|reg_|scan_in|scan_out)} [$bterm getName]]} continue
+    set nets [list [$bterm getNet]]
+    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {([$bterm getIoType] eq "INPUT") != [$iterm isInputSignal]} continue
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          if {[regexp {^(SDFH|DFF)} $master]} {
+            dict set found [$inst getName] $inst
+          } elseif {[string match BUF* $master]} {
+            lappend next [[$inst findITerm [expr {[$bterm getIoType] eq "INPUT" ? "Y" : "A"}]] getNet]
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  set pins {}
+  dict for {name inst} $found {
+    set clock_pin [sta::find_pin "[$inst getName]/CLK"]
+    if {[lsearch -exact [lmap each [get_property $clock_pin clocks] {get_full_name $each}] $clock] >= 0} { lappend pins $clock_pin }
+  }
+  return $pins
+}
+# lateness as the port budgets see it: each register's latency midway between early and late, against the mean over
+# every register of the clock, at the slow corner
+proc late_registers {clock target} {
+  lassign [::clock_arrival::measure $clock] name latencies means
+  set mean [dict get $means slow]
+  set late {}
+  set count 0
+  foreach pin [port_registers $clock] {
+    if {![dict exists $latencies $pin slow]} continue
+    incr count
+    set lateness [expr {[dict get $latencies $pin slow] - $mean}]
+    if {$lateness > $target} { lappend late [list $pin $lateness] }
+  }
+  utl::info FLW 986 [format "%s: %d port registers, %d more than %.0f ps after the mean" $clock $count [llength $late] \
+    [expr {$target * 1e12}]]
+  return $late
+}
+proc lateness {clock pin} {
+  lassign [::clock_arrival::measure $clock] name latencies means
+  expr {[dict get $latencies $pin slow] - [dict get $means slow]}
+}
+foreach clock {clk_core clk_reg} {
+  foreach entry [late_registers $clock $skew_target] {
+    lassign $entry pin lateness
+    set cells {}
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    for {set depth 0} {$depth < 4} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} break
+      lappend cells $driver
+      if {[string match ICG* [[$driver getMaster] getName]]} break
+      set net [[$driver findITerm A] getNet]
+    }
+    set setup_before [sta::worst_slack_cmd max]
+    set hold_before [sta::worst_slack_cmd min]
+    set swapped {}
+    foreach inst $cells {
+      set twin [vt_twin [$inst getMaster] SL]
+      if {$twin eq ""} continue
+      lappend swapped [list $inst [$inst getMaster]]
+      $inst swapMaster $twin
+    }
+    set setup_after [sta::worst_slack_cmd max]
+    set hold_after [sta::worst_slack_cmd min]
+    if {($setup_after < $setup_target && $setup_after < $setup_before) || ($hold_after < $hold_target && $hold_after < $hold_before)} {
+      foreach entry $swapped { [lindex $entry 0] swapMaster [lindex $entry 1] }
+      utl::warn FLW 987 "[get_full_name $pin]: clock swaps taken back, they cost setup or hold"
+      continue
+    }
+    utl::info FLW 988 [format "%s, %.1f ps after the mean: %s to SL, now %.1f ps" [get_full_name $pin] \
+      [expr {$lateness * 1e12}] [join [lmap entry $swapped {[lindex $entry 0] getName}] {, }] \
+      [expr {[lateness $clock $pin] * 1e12}]]
+  }
+  late_registers $clock $skew_target
+}
+eco_report "after the clock swaps"
 
 swap_rounds max slow $setup_target SL 0 min fast $hold_target
 
