@@ -251,8 +251,10 @@ ir-map: $(FINAL)/6_final.odb flow/macros.tcl flow/voltage_map.py
 
 # sign-off from the sources: the whole run (SIGNOFF_ARGS=--record renews runs/signoff.csv), then the power and drop
 # checks on the shifted bump map
-signoff: $(FINAL)/6_final.gds signoff-own
-	status=0; signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -D variant=$(VARIANT) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=$$?; \
+# checks of the hand-off views, whose models and abstract signoff's rebuilt check compares with the committed ones
+signoff: $(FINAL)/6_final.gds signoff-own views
+	status=0; $(MAKE) --no-print-directory views-check || status=$$?; $(MAKE) --no-print-directory views-bad || status=$$?; \
+	  signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -D variant=$(VARIANT) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=$$?; \
 	  $(MAKE) --no-print-directory ir-map; exit $$status
 
 # one picture per rail at 1.25 times the workload's power, red at the specification's 3% of 0.7 V

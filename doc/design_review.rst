@@ -11,8 +11,9 @@ Numazu-FSE Interface.
 The placement timing run is the run record "Placement after the select
 split", in which no path of the policer met less than zero slack at SS. The
 floorplan check has run on that placement. The rows that rest on the ir
-check at both bump maps are still open, because the drop is over the limit in
-whole runs 4 to 6. Testbench runs are named by their plusarg. A fault named
+check at both bump maps are closed by whole run 8 (run record "Closure"), in
+which the drop is within the limit at both maps. Testbench runs are named by
+their plusarg. A fault named
 after a run is planted by the sign-off faults check, and that run catches it.
 
 .. list-table::
@@ -92,11 +93,11 @@ after a run is planted by the sign-off faults check, and that run catches it.
        policer between them on the east edge. Uniform M8 and M9 mesh. Bump
        loads estimated by hand before the grid is built.
      - ir check at nominal and shifted bump maps on the routed database of
-       whole run 4, with M8 and M9 at the widest straps the rules allow: 2.75%
-       (VDD) and 3.10% (VSS) at the nominal map, 2.91% and 4.01% at the
-       shifted map, worst at the register files; open (second routed pass
-       record). The check counts each register file at 8.3 mW, its Liberty
-       clock power and the specification's figure together.
+       whole run 8, with a grid of its own over each register file and the
+       core's M5 at 2.7 um: 1.17% (VDD) and 1.60% (VSS) at the nominal map,
+       1.25% and 2.27% at the shifted map, against 2.4%, worst at counter
+       SRAM 1 (run record "Closure"). Each register file counts 5.7 mW, its
+       Liberty clock power, above the specification's figure.
    * - 8. Grid tied to bump positions
      - One rail repeats every 100 um and the outline is about 227 um wide, so
        abutted slices see the bumps at offsets of 0, 27, 54 um and so on.
@@ -106,8 +107,9 @@ after a run is planted by the sign-off faults check, and that run catches it.
      - Uniform M8 and M9 mesh, independent of the bumps. Drop is signed off at
        the nominal map and at the map shifted by half a pitch in x and y, and
        the integration notes state both.
-     - ir check at nominal and shifted bump maps, run on the routed database;
-       both over the limit, the shifted map by more, open (see finding 7)
+     - ir check at nominal and shifted bump maps on the routed database of
+       whole run 8, both within the limit (see finding 7), and at the seven
+       further maps of the integration notes' slice example
    * - 9. Idle policer over-granted
      - Rate 1 byte per tick, burst 1,044,480 bytes, empty bucket, next packet
        after 70,000 ticks: the full burst was granted where 70,000 bytes is

@@ -380,7 +380,7 @@ size replaces that estimate. Five levels are the deepest allowed and so the
 nearest to it. The RTL timing fix that moved the select into the SRAM-to-flop
 stages (commit 0c903f5) took flat synthesis at five levels from 43,207 to
 36,806 cells, and the frozen RTL gives 36,792. Hold buffers, the clock tree
-and timing repair bring the routed block to ROUTED_CELLS cells. No logic is
+and timing repair bring the routed block to 48,971 cells (whole run 8). No logic is
 added to reach a size, so the block stays below the estimate.
 
 Timing budget

@@ -49,7 +49,7 @@ set section ""
 set layer ""
 foreach line $lines {
   set line [string trim $line]
-  if {$line eq "" || [regexp {^(VERSION|BUSBITCHARS|DIVIDERCHAR|UNITS$|DATABASE MICRONS|END UNITS$|END LIBRARY$)} $line]} {
+  if {$line eq "" || [string match "#*" $line] || [regexp {^(VERSION|BUSBITCHARS|DIVIDERCHAR|UNITS$|DATABASE MICRONS|END UNITS$|END LIBRARY$)} $line]} {
   } elseif {[regexp {^MACRO (\S+)$} $line -> name]} {
     set macro $name
   } elseif {[regexp {^(FOREIGN|CLASS|SYMMETRY|SITE) .* ;$} $line]} {

@@ -142,6 +142,7 @@ set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set conditions [dict get {slow {1 0.63 100} typical {1 0.7 25} fast {1 0.77 0}} $corner]
 lappend lines "library ($library_name) \{" \
+  "  /* written by flow/timing_model.tcl (make views) from flat timing of the final layout */" \
   "  /* The arcs already carry the timing derates of the block's sign-off constraints, so the top must not derate" \
   "     them again, for instance with set_timing_derate -cell_delay on this cell. Each output has a late and an early" \
   "     clock-to-output arc, in modes late and early of path, and both are always active. */" \

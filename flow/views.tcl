@@ -38,6 +38,7 @@ if {$::env(VIEW_KIND) eq "lef"} {
   if {$at < 0 || $end < 0} { utl::error FLW 990 "no M7 obstruction in the abstract" }
   set lef [string replace $lef $at [expr {$end - 1}] "    LAYER M7 ;\n[join $rects \n]\n"]
   set file [open $::env(VIEW_OUT) w]
+  puts $file "# written by flow/views.tcl (make views) from the final layout"
   puts -nonewline $file $lef
   close $file
   utl::info FLW 991 "M7 in the abstract: [llength $rects] blocked strips beside the reserved tracks"

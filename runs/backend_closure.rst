@@ -126,31 +126,31 @@ Whole run 6 has 11,835:
      - Whole run 7
    * - scan shift only
      - 3,753
-     - SCAN7
+     - 1,020
    * - scan shift shared with the key delay line
      - 1,915
-     - SHARED7
+     - 284
    * - input ports
      - 2,013
-     - PORT7
+     - 1,744
    * - gate inputs (logic)
      - 1,114
-     - GATE7
+     - 2,115
    * - key delay line only
      - 943
-     - KEY7
+     - 1,628
    * - crossings (timed in phase in shift mode)
      - 699
-     - CROSS7
+     - 794
    * - SRAM inputs
      - 108
-     - SRAM7
+     - 177
    * - other, or shared between other classes
      - 1,290
-     - OTHER7
+     - 618
    * - all
      - 11,835
-     - ALL7
+     - 8,380
 
 The scan chains dominate for a local reason. Stitched by location before the clock tree, 5,268
 scan links joined flops on different clock leaves and carried 6,503 hold buffers (1.23 a link),
@@ -161,14 +161,105 @@ keeping each chain's flops, the domain order, the lockup latch and whole synchro
     [INFO FLW-0984] scan: 8394 flops in 16 chains, links between clock leaves from 5362 to 1109, 97 buffers removed
 
 Hold repair after the tree then inserted 8,002 buffers (whole run 4's flow: about 11,200) and
-378 more at global route.
+378 more at global route. On whole run 7's final database the 1,061 links between leaves carry
+1,267 hold buffers (1.19 a link) and the 7,222 links within a leaf 314 (0.04 a link): 1,585 on
+scan links in all, against 6,665. The key delay line and the gate inputs now count buffers that
+whole run 6 listed as shared with a scan link, so those two classes grew. The hold buffers are 6%
+of the instances (8,380 of 131,091 with fillers and taps), where they were 9% (11,835 of
+133,829).
 
 Whole run 7
 -----------
 
-WHOLE7
+Whole run 7 is ``make signoff SIGNOFF_ARGS=--record`` and ``make signoff-shifted`` on a clean
+clone of commit 9d4cbca (8 threads): the flow from synthesis, the ECO, the own measurements and
+the sign-off run. Global route had no overflow (703,911 um of wire, 715,808 in whole run 6),
+detailed routing took 75 minutes and ended clean, and the ECO swapped 126 cells to SLVT for setup
+(-15.6 to +12.6 ps at the slow corner) and 35 to RVT for hold (+5.2 to +10.0 ps at the fast
+corner). The drop passed at both maps, and one item failed::
+
+    FAIL  clocks       15 of 16 items passed, 345 s
+            fail port_skew/func/SS/clk_core: 0.062455 ns (at most 0.04715), u_counters.stored_word[15]$_DFF_P_/CLK at 0.4638, mean 0.4013; 1 of 452 port registers over
+
+Ordered by clock leaf, chain 12 now ends on ``u_counters.stored_word[15]``, which drives
+``scan_out[12]`` and so counts as a port register in the functional mode. It sits below the
+counters' clock gate for that word, on the deepest branch of the tree. The ECO gained a clock
+pass (commit 413df57): for each register at a data port more than 40 ps after the mean clock
+arrival, measured as the port budgets measure it, the clock gate and the buffers between it and
+the register take their SLVT twin, unless setup or hold falls under its target::
+
+    [INFO FLW-0988] u_counters.stored_word[15]$_DFF_P_/CLK, 62.5 ps after the mean: clkbuf_3_0__f_u_counters.clk_stored, clkbuf_0_u_counters.clk_stored, u_counters.u_gate_stored.u_cell to SL, now 41.8 ps
+
+Whole run 8 reran ``make signoff SIGNOFF_ARGS=--record`` and ``make signoff-shifted`` in the same
+clone at commit 413df57. Only the ECO stage and what follows it were rebuilt, since nothing
+ahead of it changed. It gave SIGNOFF PASS (28 checks passed, the rest not applicable with their
+reasons), and ``runs/signoff.csv`` holds its figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Whole run 6
+     - Whole run 8
+   * - setup, func, SS / TT / FF
+     - +11.8 / +147.8 / +218.9 ps
+     - +12.5 / +167.6 / +246.6 ps
+   * - setup, shift, SS
+     - +4.52 ns
+     - +4.54 ns
+   * - hold, func and shift, SS / TT / FF
+     - +16.1 / +18.7 / +10.1 ps
+     - +27.7 / +17.9 / +10.0 ps
+   * - clock slew at TT
+     - 42.9 ps
+     - 35.2 ps
+   * - port skew, ``clk_core``, SS
+     - 34.5 ps
+     - 41.8 ps (limit 47.15)
+   * - ``clk_core`` skew over every register, SS / TT / FF (own measurement)
+     - 78.3 / 51.6 / 49.1 ps
+     - 114.8 / 74.9 / 58.6 ps
+   * - static drop, nominal map, VDD / VSS
+     - 2.04% / 2.17% (corrected limits)
+     - 1.17% / 1.60%
+   * - static drop, shifted map, VDD / VSS
+     - 2.15% / 2.89% (corrected limits)
+     - 1.25% / 2.27%
+   * - power, power-virus workload, TT
+     - 71.9 mW (corrected limits)
+     - 71.7 mW
+   * - cells (own count without fillers and taps)
+     - 52,589
+     - 48,971
+   * - hold buffers
+     - 11,835
+     - 8,380
+   * - SLVT share
+     - 5.1%
+     - 5.4%
+   * - utilization, placed / routed
+     - 54.0% / 58.1%
+     - 54.1% / 57.2%
+   * - signal wire, routed
+     - 604,658 um
+     - 600,819 um
+   * - cell area (sign-off's figure)
+     - 7,325 um2
+     - 7,039 um2
+
+The worst drop, 15.9 mV on VSS at the shifted map, is at counter SRAM 1 in the north-east corner,
+as the probe of the same grid predicted (15.95 mV).
 
 Not run or not closed
 ---------------------
 
-NOTRUN7
+* The skew over every ``clk_core`` register rose from 78.3 to 114.8 ps at SS. The latest
+  registers are on gated branches such as the counters' word store, and the earliest are the
+  early registers that the repair step buffers. Sign-off's clock checks (port skew, slew) pass and
+  setup and hold are met at every corner, but the cause of the rise has not been traced.
+* Only one register needed the clock pass. ``flow/scan_order.tcl`` could instead keep a chain's
+  last flop on a leaf near the mean arrival, which would make the pass unnecessary. That changes
+  the tree stage and was not run.
+* Hold at FF is +10.0 ps inside the block. Flat timing at the top can lose 4 to 6 ps.
+* Moving counter SRAMs 0 and 1 away from the north-east corner was not tried, since the grid
+  change met the limit with 0.9 mV to spare at the shifted map.

@@ -20,3 +20,5 @@ backend_grid,6d589b6,5,6_final (whole run 4),-9.1,-15.8,0.6,,0,7325,58.1,backend
 backend_grid,9a6c0bb,5,eco (stopped: DRT-1231 in the third pass),6.4,,5.1,,,,,backend_grid.rst
 backend_eco,639f5a2,5,6_final (whole run 5; ECO: 171 SLVT swaps),11.8,0,0.6,,0,7325,58.1,backend_eco.rst
 backend_eco,00dbb22,5,6_final (whole run 6; ECO: 171 SLVT and 43 RVT swaps),11.8,0,10.1,,0,7325,58.1,backend_eco.rst
+backend_closure,9d4cbca,5,6_final (whole run 7; clean clone; ECO: 126 SLVT and 35 RVT swaps; port skew 62.5 ps over),12.6,0,10.0,0,0,7039,57.2,backend_closure.rst
+backend_closure,413df57,5,6_final (whole run 8; run 7's routed database; ECO with the clock pass; SIGNOFF PASS),12.5,0,10.0,0,0,7039,57.2,backend_closure.rst

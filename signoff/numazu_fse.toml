@@ -116,5 +116,14 @@ scheme = "qualified"
 from = ["u_cmd_cdc.response"]
 reason = "response register, held from before the acknowledge level rises until the next capture, and loaded into the window on the synchronized acknowledge"
 
+# hand-off views: the abstract and the timing models, committed, against the ones that make views builds
+[[rebuilt]]
+committed = "views/numazu_fse.lef"
+built = "${build}/views/numazu_fse.lef"
+
+[[rebuilt]]
+committed = "views/numazu_fse_*.lib"
+built = "${build}/views/numazu_fse_*.lib"
+
 [power]
 workload = "test=power_virus"
