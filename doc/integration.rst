@@ -11,8 +11,8 @@ the design in the Numazu-FSE Specification.
 Slices and bumps
 ----------------
 
-Each slice is a rectangle 1.6 times as wide as it is tall, planned at about
-230 x 144 um and fixed at RTL freeze. The chip's bump array has a 50 um pitch
+Each slice is a rectangle 1.6 times as wide as it is tall, 228.096 x
+142.560 um, fixed at RTL freeze. The chip's bump array has a 50 um pitch
 with VDD and VSS alternating, and it feeds M9. The outline is not a multiple
 of the array's repeat, so each slice sees the bumps at its own offset. The
 slice's M8 and M9 mesh is uniform and does not depend on where the bumps fall.
@@ -26,49 +26,94 @@ Each bump's 16 um pad feeds the M9 straps of its net beneath it over the pad's
 whole length. A bump on the slice's edge, as in the shifted map, feeds the
 straps under the part of its pad that lies over the slice.
 
-For example, with eight slices abutted in one row at the planned width and
-slice 0 at the nominal map, the first bump column lies at these distances
-from each slice's west edge:
+For example, with eight slices abutted in one row at the planned width of
+230 um and slice 0 at the nominal map, the first bump column lies at these
+distances from each slice's west edge, with a VDD or a VSS bump at 25 um
+above the slice's south edge:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 30 50
+   :widths: 20 30 25 25
 
    * - Slice
      - West edge (um)
      - First bump column (um)
+     - Its bump at 25 um
    * - 0
      - 0
      - 25
+     - VDD
    * - 1
      - 230
      - 45
+     - VSS
    * - 2
      - 460
      - 15
+     - VSS
    * - 3
      - 690
      - 35
+     - VDD
    * - 4
      - 920
      - 5
+     - VDD
    * - 5
      - 1,150
      - 25
+     - VSS
    * - 6
      - 1,380
      - 45
+     - VDD
    * - 7
      - 1,610
      - 15
+     - VDD
 
-The two signed-off maps put the first column at 25 um and at 0 um. Other
-offsets have not been run. The drop on a uniform mesh should change little
-with the offset, and the block's power and drop checks can be rerun with a
-slice's own map, moving only the sources, to confirm it. The slice's drop limit is
-the specification's, 3% of 0.7 V per rail at 1.25 times the power-virus power.
-The chip's own drop above M9 adds to it, so the chip's budget must leave that
-share to the slice.
+At the frozen width of 228.096 um the offsets differ by up to 13 um from
+these, which the maps below bracket. The ir check was run at every map of
+the example (``make ir-slices``) on the routed database of whole run 8, at
+the power-virus power, against 2.4%:
+
+SLICE_TABLE
+
+The slice's drop limit is the specification's, 3% of 0.7 V per rail at 1.25
+times the power-virus power. The worst map above reaches WORST_125 of that
+at 1.25 times, so the chip's own drop above M9 (package, bumps and any
+redistribution layer) has WORST_LEFT of the supply left within the same 3%.
+The drop in these checks starts at ideal sources on the M9 straps under each
+bump's pad.
+
+Each bump's current at 1.25 times the power-virus power (89.6 mW, from
+71.7 mW at TT in whole run 8), from the ir check's segment currents
+(``make bump-currents``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Map
+     - VDD bumps (mA)
+     - VSS bumps (mA)
+   * - nominal
+     - 8.6 at (25, 25), 16.0 at (25, 125), 15.1 at (75, 75), 18.3 at
+       (125, 25), 8.2 at (125, 125), 23.4 at (175, 75), 20.2 at (225, 25),
+       18.3 at (225, 125)
+     - 15.4 at (25, 75), 14.5 at (75, 25), 15.7 at (75, 125), 17.4 at
+       (125, 75), 23.6 at (175, 25), 15.1 at (175, 125), 26.4 at (225, 75)
+   * - shifted
+     - 1.7 at (0, 0), 11.9 at (0, 100), 15.8 at (50, 50), 7.7 at (100, 0),
+       15.5 at (100, 100), 20.9 at (150, 50), 21.8 at (200, 0), 32.7 at
+       (200, 100)
+     - 5.5 at (0, 50), 5.7 at (50, 0), 24.4 at (50, 100), 19.1 at (100, 50),
+       11.7 at (150, 0), 21.5 at (150, 100), 40.3 at (200, 50)
+
+Each rail carries 128 mA in all at 1.25 times the power. A bump on the
+slice's edge carries only the current of the straps beneath the part of its
+pad that lies over the slice, and the bumps of the neighbouring slices carry
+the rest of their pads' share.
 
 Ports
 -----

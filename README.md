@@ -109,3 +109,4 @@ database.
 | `signoff/` | the signoff configuration and the locked limits |
 | `doc/` | specification, interface, review table, integration notes |
 | `runs/` | run table and run records |
+| `views/` | the abstract and the timing models of whole run 8, which sign-off compares with the ones `make views` builds |
