@@ -72,17 +72,72 @@ above the slice's south edge:
      - 15
      - VDD
 
-At the frozen width of 228.096 um the offsets differ by up to 13 um from
-these, which the maps below bracket. The ir check was run at every map of
+At the frozen width of 228.096 um each slice's offset moves by up to 13 um
+from the example's, and lies within 5 um of one of the offsets below.
+Offsets between them have not been run. The ir check was run at every map of
 the example (``make ir-slices``) on the routed database of whole run 8, at
 the power-virus power, against 2.4%:
 
-SLICE_TABLE
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 28 14 14
+
+   * - First bump column (um)
+     - Its bump at 25 um
+     - Map
+     - VDD
+     - VSS
+   * - 25
+     - VDD
+     - nominal
+     - 1.17%
+     - 1.60%
+   * - 25
+     - VSS
+     - slice example
+     - 1.54%
+     - 1.13%
+   * - 45
+     - VDD
+     - slice example
+     - 2.13%
+     - 1.34%
+   * - 45
+     - VSS
+     - slice example
+     - 1.42%
+     - 2.13%
+   * - 15
+     - VDD
+     - slice example
+     - 1.12%
+     - 1.65%
+   * - 15
+     - VSS
+     - slice example
+     - 1.70%
+     - 1.06%
+   * - 35
+     - VDD
+     - slice example
+     - 2.27%
+     - 1.76%
+   * - 5
+     - VDD
+     - slice example
+     - 1.15%
+     - 1.96%
+   * - 0
+     - VDD at 0 um
+     - shifted (rows at 0, 50 and 100 um)
+     - 1.25%
+     - 2.27%
 
 The slice's drop limit is the specification's, 3% of 0.7 V per rail at 1.25
-times the power-virus power. The worst map above reaches WORST_125 of that
-at 1.25 times, so the chip's own drop above M9 (package, bumps and any
-redistribution layer) has WORST_LEFT of the supply left within the same 3%.
+times the power-virus power. The worst maps above (VSS at the shifted map and VDD at the 35 um column,
+2.27% each) reach 2.84% at 1.25 times, so the chip's own drop above M9
+(package, bumps and any redistribution layer) has 0.16% of the supply left
+within the same 3%.
 The drop in these checks starts at ideal sources on the M9 straps under each
 bump's pad.
 
@@ -111,9 +166,8 @@ Each bump's current at 1.25 times the power-virus power (89.6 mW, from
        11.7 at (150, 0), 21.5 at (150, 100), 40.3 at (200, 50)
 
 Each rail carries 128 mA in all at 1.25 times the power. A bump on the
-slice's edge carries only the current of the straps beneath the part of its
-pad that lies over the slice, and the bumps of the neighbouring slices carry
-the rest of their pads' share.
+slice's edge feeds only the straps beneath the part of its pad that lies over
+the slice, so its figure is that part's share.
 
 Ports
 -----

@@ -250,6 +250,33 @@ reasons), and ``runs/signoff.csv`` holds its figures.
 The worst drop, 15.9 mV on VSS at the shifted map, is at counter SRAM 1 in the north-east corner,
 as the probe of the same grid predicted (15.95 mV).
 
+Views, slice maps and release
+-----------------------------
+
+``make views`` on whole run 8's database wrote the abstract and the timing models, now from the
+flow's own model writer. ``make views-check`` passed: the LEF against the database (545 pins,
+1,188 of 1,188 reserved M7 tracks open) and each corner's model against flat timing (1,086 values
+at each of slow, typical and fast, worst difference 0.0 ps). ``make views-bad`` saw both checks
+fail on their planted defects::
+
+    check_liberty rejects the arc defect: FAIL: res_valid setup against clk_core: model 480.6 ps, flat 436.9 ps (+43.7)
+    check_lef rejects the track defect: FAIL: the reserved M7 track at x 114.256 um is covered in the abstract
+
+``make ir-slices`` ran the power and drop checks at the seven further maps of the integration
+notes' slice example. Every one passed, the worst at 2.27% (VDD, first column at 35 um). The
+integration notes list them all with each bump's current.
+
+With the views committed and named under ``[[rebuilt]]``, ``signoff run --release`` on the same
+database in the same clone at commit b8177e6 gave::
+
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 59 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS numazu_fse: 30 passed; not applicable: lock, frozen, antenna, levels
+
+The clone has no locked limits beside it, so lock was not applicable there. ``signoff run --only
+lock`` in the project's checkout passes.
+
 Not run or not closed
 ---------------------
 

@@ -39,12 +39,16 @@ commit 9d4cbca; recorded in `runs/signoff.csv`), unless a row names another run.
 | die | aspect 1.6, 32,500 to 32,535 um2 | 228.096 x 142.560 um, 32,517 um2 |
 | utilization | 53% at placement | 54.1% placed (scan-stitched), 57.2% routed (`make signoff-own`) |
 | SLVT share | at most 32% | 5.4% (2,652 of 48,971 cells, `make signoff-own`) |
-| static IR drop | 2.4% at the workload's power (3% at 1.25 times) | nominal map VDD 1.17%, VSS 1.60%; shifted map 1.25%, 2.27% |
+| static IR drop | 2.4% at the workload's power (3% at 1.25 times) | nominal map VDD 1.17%, VSS 1.60%; shifted map 1.25%, 2.27%; slice example maps at most 2.27% (`make ir-slices`) |
 | DRC, LVS | clean | DRC clean (258 rules of the deck); LVS clean (signoff's trace of the GDS to the cells' pins, since the kit has no LVS deck); the router's check clean |
 | power, power-virus workload | (figure) | 71.7 mW at TT, 58.7 mW of it in the macros |
 
 The design is signed off: whole run 8 gives SIGNOFF PASS, with `signoff/pending` empty, and the
-shifted bump map passes too. The lock check was not applicable in that run's clone, which has no
+shifted bump map passes too. Release 1.0 is commit b8177e6: `signoff run signoff/numazu_fse.toml
+--release` on whole run 8's database, in the same clone at that commit, gave SIGNOFF PASS (30
+checks passed, among them rebuilt views, faults and the record; lock, frozen, antenna and levels
+not applicable). The seven further bump maps of the integration notes' slice example pass as
+well, the worst at 2.27% (VDD, first column at 35 um). The lock check was not applicable in that run's clone, which has no
 locked limits beside it; the project's copy of the limits equals the locked one. SRAM timing and
 power rest on the kit's typical-only views (timing with a 10% derate), so every figure through an
 SRAM is an estimate. The power check charges each SRAM at least the specification's figure:
