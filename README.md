@@ -48,8 +48,9 @@ shifted bump map passes too. Release 1.0 is commit b8177e6: `signoff run signoff
 --release` on whole run 8's database, in the same clone at that commit, gave SIGNOFF PASS (30
 checks passed, among them rebuilt views, faults and the record; lock, frozen, antenna and levels
 not applicable). The seven further bump maps of the integration notes' slice example pass as
-well, the worst at 2.27% (VDD, first column at 35 um). The lock check was not applicable in that run's clone, which has no
-locked limits beside it; the project's copy of the limits equals the locked one. SRAM timing and
+well, the worst at 2.27% (VDD, first column at 35 um). The lock check was not applicable in that
+run's clone, which has no locked limits beside it, and `signoff run --only lock` passes in the
+project's checkout. SRAM timing and
 power rest on the kit's typical-only views (timing with a 10% derate), so every figure through an
 SRAM is an estimate. The power check charges each SRAM at least the specification's figure:
 2.85 mW for a 256x64 SRAM and 5.70 mW for a register file from their Liberty clock power, and
