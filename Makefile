@@ -206,6 +206,30 @@ $(VIEWS)/$(DESIGN).v: $(FINAL)/6_final.v
 	mkdir -p $(VIEWS)
 	cp $< $@
 
+# hold at the fast corner on the port paths, against the margin that flat timing at the top needs; no flow
+# prerequisite, so that it never starts a rebuild
+PORT_HOLD_LIMIT_PS := 15
+.PHONY: port-hold
+port-hold:
+	mkdir -p $(OWN)
+	status=0; \
+	for mode in func shift; do \
+	  sdc="$(CURDIR)/flow/sdc/$$mode.sdc"; \
+	  if [ $$mode = func ]; then sdc="$$sdc $(CURDIR)/flow/sdc/func_scan.sdc"; fi; \
+	  $(call MEASURE,port_hold,port_hold_$$mode,$(FINAL)/6_final) MEASURE_SDC="$$sdc" \
+	    MEASURE_SPEF=$(abspath $(FINAL))/6_final.spef MEASURE_OUT=$(OWN)/port_hold_$$mode.txt \
+	    PORT_HOLD_LIMIT_PS=$(PORT_HOLD_LIMIT_PS) || status=1; \
+	done; \
+	exit $$status
+
+# clk_core tree by branch and the hold-buffer chains by the branches they join, on the final database; no flow
+# prerequisite, so that it never starts a rebuild
+.PHONY: clock-trace
+clock-trace:
+	mkdir -p $(OWN)
+	$(call MEASURE,clock_trace,clock_trace,$(FINAL)/6_final) MEASURE_SDC=$(CURDIR)/flow/sdc/func.sdc \
+	  MEASURE_SPEF=$(abspath $(FINAL))/6_final.spef MEASURE_OUT=$(OWN)/clock_trace.txt
+
 flush: $(VIEWS)/$(DESIGN).v
 	tests/scan/flush.sh $<
 
@@ -219,11 +243,12 @@ signoff-own: $(FINAL)/6_final.gds $(VIEWS)/$(DESIGN).v own-bad
 	  $(call MEASURE,clock_tree,clock_tree_$$mode,$(FINAL)/6_final) MEASURE_SDC=$(CURDIR)/flow/sdc/$$mode.sdc \
 	    MEASURE_SPEF=$(abspath $(FINAL))/6_final.spef MEASURE_OUT=$(OWN)/clock_tree_$$mode.txt; \
 	done
+	$(MAKE) --no-print-directory port-hold clock-trace
 	tests/scan/flush.sh $(VIEWS)/$(DESIGN).v
 
 # each own measurement on a copy of a database with one defect: the measurement must print FAIL and exit non-zero
 BAD_FROM ?= $(FINAL)/6_final.odb
-BAD_KINDS ?= slvt unplaced crowded port
+BAD_KINDS ?= slvt unplaced crowded port hold
 LOGS := $(abspath $(BUILD))/logs/asap7/$(DESIGN)/base
 
 own-bad: $(BAD_FROM) tests/own/bad_input.tcl
@@ -231,9 +256,11 @@ own-bad: $(BAD_FROM) tests/own/bad_input.tcl
 	for kind in $(BAD_KINDS); do \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/own/bad_input.tcl RUN_LOG_NAME_STEM=bad_input_$$kind \
 	    MEASURE_ODB=$(abspath $<) BAD_KIND=$$kind BAD_ODB=$(OWN)/bad/$$kind.odb; \
-	  case $$kind in slvt) script=vt_share;; unplaced|crowded) script=utilization;; port) script=clock_tree;; esac; \
+	  case $$kind in slvt) script=vt_share;; unplaced|crowded) script=utilization;; port) script=clock_tree;; \
+	    hold) script=port_hold;; esac; \
 	  if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/measure/$$script.tcl RUN_LOG_NAME_STEM=bad_measure_$$kind \
-	      MEASURE_ODB=$(OWN)/bad/$$kind.odb MEASURE_SDC=$(CURDIR)/flow/sdc/func.sdc MEASURE_OUT=$(OWN)/bad/$$kind.txt; then \
+	      MEASURE_ODB=$(OWN)/bad/$$kind.odb MEASURE_SDC=$(CURDIR)/flow/sdc/func.sdc MEASURE_OUT=$(OWN)/bad/$$kind.txt \
+	      PORT_HOLD_LIMIT_PS=$(PORT_HOLD_LIMIT_PS); then \
 	    echo "FAIL: $$script passed the $$kind defect"; exit 1; \
 	  fi; \
 	  grep -q '^FAIL: ' $(LOGS)/bad_measure_$$kind.log || { echo "FAIL: $$script stopped on the $$kind defect without a FAIL line"; exit 1; }; \

@@ -203,7 +203,7 @@ reasons), and ``runs/signoff.csv`` holds its figures.
      - Whole run 8
    * - setup, func, SS / TT / FF
      - +11.8 / +147.8 / +218.9 ps
-     - +12.5 / +167.6 / +246.6 ps
+     - +12.5 / +167.6 / +241.1 ps
    * - setup, shift, SS
      - +4.52 ns
      - +4.54 ns

@@ -3,6 +3,7 @@
 #   unplaced  one standard cell left unplaced (flow/measure/utilization.tcl)
 #   crowded   the core shrunk to three fifths of its height (flow/measure/utilization.tcl)
 #   port      one register's clock pin moved onto the clock port's net (flow/measure/clock_tree.tcl)
+#   hold      the hold buffers between key_data[0] and its register bypassed (flow/measure/port_hold.tcl)
 read_db $::env(MEASURE_ODB)
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -42,6 +43,28 @@ switch $kind {
       $clock connect $port_net
       incr done
       break
+    }
+  }
+  hold {
+    # the register behind key_data[0]'s input buffer and hold buffers is connected to the input buffer's output
+    set net [[$block findBTerm {key_data[0]}] getNet]
+    set bypass ""
+    for {set depth 0} {$depth < 32 && !$done} {incr depth} {
+      set next ""
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          set next [[$inst findITerm Y] getNet]
+          if {![string match hold* [$inst getName]]} { set bypass $next }
+        } elseif {$bypass ne "" && $net ne $bypass && [string match SDF* [[$inst getMaster] getName]]} {
+          $iterm disconnect
+          $iterm connect $bypass
+          incr done
+        }
+      }
+      if {$next eq ""} break
+      set net $next
     }
   }
   default { error "unknown defect $kind" }

@@ -30,7 +30,7 @@ commit 9d4cbca; recorded in `runs/signoff.csv`), unless a row names another run.
 | throughput | 1,060 M lookups/s | 1,060.4 M/s (1,000 keys per 1,000 cycles at 943 ps) |
 | latency | at most 2L + 11 = 21 cycles | 19 cycles |
 | cells | about 48,000 (estimate) | 36,792 after synthesis, 48,971 routed (hold buffers, tree, repair) |
-| setup, func, SS / TT / FF | met | +12.5 / +167.6 / +246.6 ps |
+| setup, func, SS / TT / FF | met | +12.5 / +167.6 / +241.1 ps |
 | setup, shift, SS | met | +4.54 ns |
 | hold, func and shift, SS / TT / FF | met | +27.7 / +17.9 / +10.0 ps |
 | slew, capacitance, fanout | met | met at every corner |
@@ -96,8 +96,10 @@ layout, and on planted defects), `make signoff` (the own measurements and the wh
 run; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), `make signoff-shifted` (power and drop
 at the shifted bump map), `make ir-slices` (the drop at the bump maps of the integration notes'
 slice example), `make ir-map`, `make ir-map-rails`, `make bump-currents`, `make bumps`,
-`make bumps-slices` and `make own-bad`. From a clean checkout, `make signoff` (whole run 7)
-took 125 minutes on 8 threads, 75 of them in detailed routing. CI
+`make bumps-slices` and `make own-bad`. From a clean checkout, `make signoff` runs on 8 threads
+(`NUM_CORES`) and took between about 2 and 5 hours on machines of one kind: 125 minutes for
+whole run 7, 75 of them in detailed routing, and 4 hours 40 minutes for a rebuild of release 1.0
+on another machine, 2 hours 38 minutes of them in detailed routing. CI
 (`.ci/run`) runs the test command, the four-state check, the flow through global placement with
 its checks, the own measurements on planted defects, and signoff's early checks on the placed
 database.
