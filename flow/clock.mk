@@ -16,8 +16,9 @@ export CTS_CLUSTER_DIAMETER = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)repair.tcl
 export FLOW_SDC = $(FLOW_DIR)sdc/func.sdc
-# the SRAM inputs need 50 ps of hold from a typical view alone, so hold is repaired with room to spare
-export HOLD_SLACK_MARGIN = 15
+# sign-off's hold at the fast corner came out 5 ps below repair's estimate on whole run 8, so 10 ps leaves about 5;
+# the data ports get 10 ps more in flow/repair.tcl
+export HOLD_SLACK_MARGIN = 10
 # setup at sign-off came out 31 ps below the global-route estimate on the long control paths into the policers,
 # and 83 pins went over the slow corner's 320 ps slew limit once extracted, so repair aims above both
 export SETUP_SLACK_MARGIN = 25

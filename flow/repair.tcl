@@ -1,6 +1,7 @@
-# port budgets now count from the tree's mean arrival
+# the tree as built, timed with its own arrivals; the port budgets are read once it is balanced below
+source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
-source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # clock pins over the typical slew limit: on each net, those pins get a buffer of their own at their centre. Slew
@@ -29,48 +30,12 @@ foreach net [$block getNets] {
 }
 estimate_parasitics -placement
 
-# registers that the tree clocks early: each leaf net whose registers' mean comes a buffer delay or more ahead of
-# the clock's mean at the slow corner gets buffers in front of them, up to three
-set step 18e-12
-set skewed 0
-foreach clock {clk_core clk_reg} {
-  lassign [::clock_arrival::measure $clock] name pins means
-  set mean [dict get $means slow]
-  set leaves {}
-  dict for {pin corners} $pins {
-    dict lappend leaves [[sta::sta_to_db_pin $pin] getNet] [list $pin [dict get $corners slow]]
-  }
-  dict for {net entries} $leaves {
-    set leaf_mean [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / [llength $entries]}]
-    set count [expr {min(3, round(($mean - $leaf_mean) / $step))}]
-    if {$count <= 0} continue
-    set loads [lmap entry $entries {lindex $entry 0}]
-    set xs {}
-    set ys {}
-    foreach entry $entries {
-      lassign [[sta::sta_to_db_pin [lindex $entry 0]] getAvgXY] found x y
-      lappend xs $x
-      lappend ys $y
-    }
-    set center [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs] * $dbu)}] [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys] * $dbu)}]]
-    for {set level 0} {$level < $count} {incr level} {
-      insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -load_pins $loads -location $center \
-        -buffer_name clkbuf_skew_$skewed -net_name clknet_skew_$skewed
-      incr skewed
-    }
-  }
-}
-utl::info FLW 975 "$skewed buffers ahead of early registers"
-estimate_parasitics -placement
-
-# SRAM clock pins on a buffer of their own beside the macro, fed from the ungated tree; a clock pin loads 25 fF,
-# which the buffer must drive over a short wire. At the fast corner the SRAM must see its clock no later than the
-# earliest register that launches into it, or every SRAM input needs hold buffers. The feed is chosen by the arrival
-# measured at the SRAM pin, and chosen again until that arrival falls within the window below the target.
+# The tree builder balances gated branches coarsely. On whole run 8 the small gated branches sat up to 11 buffers
+# deep and 77 ps after the mean at the slow corner, while the large key-pipeline branches ran about 36 ps early
+# and were then delayed by two buffers on each of their leaves. Each clock gate, and each ungated buffer that
+# drives registers, is therefore hung on the inner net of the ungated tree whose arrival brings its registers to
+# the mean; a branch still early gets buffers at its head, and the buffers left without a load go.
 set buffer_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
-set lead 5e-12
-set window 20e-12
-set late 5e-12
 
 # the clock port that reaches a net through buffers alone; a gated branch has none
 proc tree_root {net} {
@@ -89,14 +54,15 @@ proc tree_root {net} {
   return ""
 }
 
-proc fast_arrival {pin clock} {
+proc arrival_at {pin clock corner} {
   set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  if {![dict exists $arrivals $clock fast]} { return "" }
-  return [dict get $arrivals $clock fast]
+  if {![dict exists $arrivals $clock $corner]} { return "" }
+  return [dict get $arrivals $clock $corner]
 }
 
-# tree nets: buffer outputs on the way from a clock port to register clock pins or clock gates
-proc tree_feeds {block} {
+# tree nets: buffer outputs on the way from a clock port to register clock pins or clock gates; with inner, only
+# the nets that drive buffers and gates alone, so that a gate hung there moves no register's arrival
+proc tree_feeds {block corner {inner 0}} {
   sta::worst_slack_cmd max
   set feeds {}
   foreach inst [$block getInsts] {
@@ -104,14 +70,288 @@ proc tree_feeds {block} {
     if {[string match clkbuf_sram_* [$inst getName]]} continue
     set output [$inst findITerm Y]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    if {$inner} {
+      set loads [lmap iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal] || [regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} continue
+        set iterm
+      }]
+      if {[llength $loads]} continue
+    }
     set clock [tree_root [$output getNet]]
     if {$clock eq ""} continue
-    set arrival [fast_arrival [sta::find_pin "[$inst getName]/Y"] $clock]
+    set arrival [arrival_at [sta::find_pin "[$inst getName]/Y"] $clock $corner]
     if {$arrival eq ""} continue
     dict lappend feeds $clock [list [$output getNet] [$inst getLocation] $arrival]
   }
   return $feeds
 }
+
+# true where the first count numbers of one list sort ahead of the other's
+proc ranks_before {first second count} {
+  for {set index 0} {$index < $count} {incr index} {
+    if {[lindex $first $index] < [lindex $second $index]} { return 1 }
+    if {[lindex $first $index] > [lindex $second $index]} { return 0 }
+  }
+  return 0
+}
+
+proc center_of {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
+# branch heads: each clock gate, and each buffer of the ungated tree that drives registers; a head's registers are
+# those on its own branch, down to the next gate
+proc branch_head {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[llength [$net getBTerms]]} { return "" }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} { return [$driver findITerm CLK] }
+    if {![regexp {^(BUF|INV)} $master]} { return "" }
+    if {[tree_root $net] ne ""} { return [$driver findITerm A] }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} { return "" }
+  }
+  return ""
+}
+
+# nets that a buffer head drives through buffers, which a head must never be hung on
+proc downstream_nets {inst} {
+  set found {}
+  set queue [list $inst]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    set output [$current findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    if {[dict exists $found $net]} continue
+    dict set found $net 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend queue [$iterm getInst]
+      }
+    }
+  }
+  return $found
+}
+
+proc head_name {head} {
+  return "[[$head getInst] getName]/[[$head getMTerm] getName]"
+}
+
+proc head_offsets {head_registers} {
+  lassign [::clock_arrival::measure clk_core] name pins means
+  set mean [dict get $means slow]
+  set offsets {}
+  dict for {head registers} $head_registers {
+    set times [lmap pin $registers { dict get $pins $pin slow }]
+    dict set offsets $head [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+  }
+  list $mean $offsets
+}
+
+set tolerance 5e-12
+set reach [expr {60 * $dbu}]
+set head_registers {}
+lassign [::clock_arrival::measure clk_core] name pins means
+foreach pin [dict keys $pins] {
+  set head [branch_head [[sta::sta_to_db_pin $pin] getNet]]
+  if {$head ne ""} { dict lappend head_registers $head $pin }
+}
+
+# delay from a feed to the head: a wire term that grows with the square of the distance, plus each head's own
+# offset, taken from its measured arrival after a move
+set wire_factor [expr {4e-12 / pow(50.0 * $dbu, 2)}]
+set head_offsets [dict map {head registers} $head_registers { expr {0.0} }]
+set moves {}
+set best_worst ""
+for {set pass 0} {$pass < 8} {incr pass} {
+  lassign [head_offsets $head_registers] mean offsets
+  set worst [tcl::mathfunc::max {*}[lmap {head offset} $offsets { expr {abs($offset)} }]]
+
+  # the assignment with the smallest worst offset is kept
+  if {$best_worst eq "" || $worst < $best_worst} {
+    set best_worst $worst
+    set best_assignment [dict map {head registers} $head_registers { $head getNet }]
+  }
+
+  # each moved head's own offset, from where the last pass expected it against where it landed
+  sta::worst_slack_cmd max
+  dict for {head expected} $moves {
+    set arrival [arrival_at [sta::find_pin [head_name $head]] clk_core slow]
+    dict set head_offsets $head [expr {[dict get $head_offsets $head] + $arrival - $expected}]
+  }
+
+  set feeds [dict get [tree_feeds $block slow 1] clk_core]
+  set moves {}
+  dict for {head offset} $offsets {
+    if {abs($offset) <= $tolerance} continue
+    set current [$head getNet]
+    set head_arrival [arrival_at [sta::find_pin [head_name $head]] clk_core slow]
+    set wanted [expr {$head_arrival - $offset}]
+    lassign [$head getAvgXY] found x y
+    set below [downstream_nets [$head getInst]]
+
+    # the feed that lands nearest the wanted arrival, the nearest one among those within the tolerance
+    set best ""
+    foreach feed $feeds {
+      lassign $feed net location arrival
+      if {[dict exists $below $net]} continue
+      lassign $location feed_x feed_y
+      set distance [expr {abs($feed_x - $x) + abs($feed_y - $y)}]
+      set expected [expr {$arrival + [dict get $head_offsets $head] + $wire_factor * $distance * $distance}]
+      set candidate [list [expr {$distance > $reach}] [expr {max(abs($expected - $wanted), $tolerance)}] $distance $net $expected]
+      if {$best eq "" || [ranks_before $candidate $best 3]} { set best $candidate }
+    }
+    if {$best eq ""} continue
+    lassign $best far miss distance net expected
+    if {$net eq $current || $miss >= abs($offset)} continue
+    $head disconnect
+    $head connect $net
+    dict set moves $head $expected
+  }
+  utl::info FLW 976 [format "balance pass %d: mean %.1f ps, worst branch %.1f ps from it, %d heads moved" \
+    $pass [expr {$mean * 1e12}] [expr {$worst * 1e12}] [dict size $moves]]
+  if {![dict size $moves]} break
+  estimate_parasitics -placement
+}
+
+# the best assignment seen
+dict for {head net} $best_assignment {
+  if {[$head getNet] ne $net} {
+    $head disconnect
+    $head connect $net
+  }
+}
+estimate_parasitics -placement
+utl::info FLW 979 [format "heads kept where the worst branch was %.1f ps from the mean" [expr {$best_worst * 1e12}]]
+
+# a branch still early by more than half a buffer delay gets buffers in front of its head, at the head
+set step 16e-12
+lassign [head_offsets $head_registers] mean offsets
+set delayed 0
+dict for {head offset} $offsets {
+  set count [expr {min(3, round(-$offset / $step))}]
+  if {$count > 0} {
+    lassign [$head getAvgXY] found x y
+    for {set level 0} {$level < $count} {incr level} {
+      insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -load_pins [list [sta::find_pin [head_name $head]]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clkbuf_head_$delayed -net_name clknet_head_$delayed
+      incr delayed
+    }
+  }
+}
+estimate_parasitics -placement
+lassign [head_offsets $head_registers] mean offsets
+dict for {head offset} $offsets {
+  if {abs($offset) > 2 * $tolerance} {
+    utl::info FLW 969 [format "%s: %d registers, %+.1f ps from the mean" [head_name $head] \
+      [llength [dict get $head_registers $head]] [expr {$offset * 1e12}]]
+  }
+}
+utl::info FLW 968 "$delayed buffers ahead of early branches"
+
+# tree buffers and dummy loads that no longer reach a sink
+set removed 0
+while 1 {
+  set idle {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set sinks [lmap iterm [$net getITerms] { if {![$iterm isInputSignal] || [string match clkload* [[$iterm getInst] getName]]} continue; set iterm }]
+    if {![llength $sinks] && ![llength [$net getBTerms]]} { lappend idle $inst $net }
+  }
+  if {![llength $idle]} break
+  foreach {inst net} $idle {
+    foreach iterm [$net getITerms] {
+      if {[string match clkload* [[$iterm getInst] getName]]} {
+        odb::dbInst_destroy [$iterm getInst]
+        incr removed
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+utl::info FLW 977 "$removed tree buffers and dummy loads left without a sink removed"
+estimate_parasitics -placement
+
+# registers that the tree still clocks early: each leaf net whose registers' mean comes a buffer delay or more ahead
+# of the mean at the slow corner gets buffers in front of them, up to three
+set step 18e-12
+set skewed 0
+foreach clock {clk_core clk_reg} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set mean [dict get $means slow]
+  set leaves {}
+  dict for {pin corners} $pins {
+    dict lappend leaves [[sta::sta_to_db_pin $pin] getNet] [list $pin [dict get $corners slow]]
+  }
+  dict for {net entries} $leaves {
+    set leaf_mean [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / [llength $entries]}]
+    set count [expr {min(3, round(($mean - $leaf_mean) / $step))}]
+    if {$count <= 0} continue
+    set loads [lmap entry $entries {lindex $entry 0}]
+    lassign [center_of [lmap pin $loads {sta::sta_to_db_pin $pin}]] x y
+    set center [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    for {set level 0} {$level < $count} {incr level} {
+      insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -load_pins $loads -location $center \
+        -buffer_name clkbuf_skew_$skewed -net_name clknet_skew_$skewed
+      incr skewed
+    }
+  }
+}
+utl::info FLW 975 "$skewed buffers ahead of early registers"
+estimate_parasitics -placement
+
+# Shift mode clocks both domains in phase from the tester and times the crossings between them. clk_reg's tree is
+# much shallower than clk_core's, which left every command crossing a hold repair of about 80 ps at the fast
+# corner, so clk_reg's root takes buffers until its registers' mean reaches clk_core's.
+set core_mean [dict get [lindex [::clock_arrival::measure clk_core] 2] slow]
+set root_net [[$block findBTerm clk_reg] getNet]
+set step_delay 15e-12
+set delayed 0
+while {$delayed < 16} {
+  set reg_mean [dict get [lindex [::clock_arrival::measure clk_reg] 2] slow]
+  if {$delayed == 0} { set first_mean $reg_mean }
+  if {$delayed > 0} { set step_delay [expr {($reg_mean - $first_mean) / $delayed}] }
+  if {$core_mean - $reg_mean < $step_delay / 2} break
+  set loads [lmap iterm [$root_net getITerms] { sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+  lassign [center_of [$root_net getITerms]] x y
+  insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -load_pins $loads \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clkbuf_reg_root_$delayed -net_name clknet_reg_root_$delayed
+  estimate_parasitics -placement
+  incr delayed
+}
+utl::info FLW 978 [format "clk_reg root: %d buffers, register mean %.1f ps against clk_core's %.1f ps" $delayed \
+  [expr {$reg_mean * 1e12}] [expr {$core_mean * 1e12}]]
+
+# port budgets count from the mean arrival of the tree as balanced
+source $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# SRAM clock pins on a buffer of their own beside the macro, fed from the ungated tree; a clock pin loads 25 fF,
+# which the buffer must drive over a short wire. At the fast corner the SRAM must see its clock no later than the
+# earliest register that launches into it, or every SRAM input needs hold buffers. The feed is chosen by the arrival
+# measured at the SRAM pin, and chosen again until that arrival falls within the window below the target.
+set sram_lead 5e-12
+set window 20e-12
+set late 5e-12
 
 set sram_clocks {}
 foreach entry $::sram_clock_pins {
@@ -127,26 +367,26 @@ dict for {key pin_names} $sram_clocks {
   set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
   set earliest ""
   foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
-    set arrival [fast_arrival $pin $clock]
+    set arrival [arrival_at $pin $clock fast]
     if {$arrival ne "" && ($earliest eq "" || $arrival < $earliest)} { set earliest $arrival }
   }
   if {$earliest eq ""} {
     set earliest [dict get [lindex [::clock_arrival::measure $clock] 2] fast]
   }
-  dict set targets $key [expr {$earliest - $lead}]
+  dict set targets $key [expr {$earliest - $sram_lead}]
 }
 
 # delay from feed to SRAM pin: the wire, which grows with the square of its length, then the buffer. The wire
 # term starts from a guess and is taken from the measured arrival after each pass. Feeds within reach, and feeds
 # that carry no other SRAM, are preferred, since every long branch slows the tree net that it hangs on.
 set buffer_delay 15e-12
-set reach [expr {80 * $dbu}]
+set sram_reach [expr {80 * $dbu}]
 set wire_factors [dict map {key pin_names} $sram_clocks { expr {10e-12 / pow(50.0 * $dbu, 2)} }]
 set buffers {}
 set placed {}
 set seen {}
 for {set pass 0} {$pass < 5} {incr pass} {
-  set feeds [tree_feeds $block]
+  set feeds [tree_feeds $block fast]
   set index 0
   dict for {key pin_names} $sram_clocks {
     lassign $key inst clock
@@ -171,7 +411,7 @@ for {set pass 0} {$pass < 5} {incr pass} {
       set distance [expr {abs($feed_x - $x) + abs($feed_y - $y)}]
       set expected [expr {$arrival + $buffer_delay + $wire_factor * $distance * $distance}]
       set miss [expr {$expected > $target + $late ? $expected - $target - $late : max(0, $target - $window - $expected)}]
-      set far [expr {$distance > $reach}]
+      set far [expr {$distance > $sram_reach}]
       set shared [dict exists $used [$net getName]]
       set candidate [list $far $miss $distance $net $shared]
       if {$miss == 0 && ($best eq "" || [list $far $shared $distance] < [list [lindex $best 0] [lindex $best 4] [lindex $best 2]])} {
@@ -212,7 +452,7 @@ for {set pass 0} {$pass < 5} {incr pass} {
     lassign $key inst clock
     if {[dict exists $placed $key]} continue
     set buffer [dict get $buffers $key]
-    set arrival [fast_arrival [sta::find_pin "[$inst getName]/[lindex $pin_names 0]"] $clock]
+    set arrival [arrival_at [sta::find_pin "[$inst getName]/[lindex $pin_names 0]"] $clock fast]
     set target [dict get $targets $key]
     lassign [[$inst findITerm [lindex $pin_names 0]] getAvgXY] found x y
     set feed [[$buffer findITerm A] getNet]
@@ -221,7 +461,7 @@ for {set pass 0} {$pass < 5} {incr pass} {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
     lassign [$driver getLocation] feed_x feed_y
-    set feed_arrival [fast_arrival [sta::find_pin "[$driver getName]/Y"] $clock]
+    set feed_arrival [arrival_at [sta::find_pin "[$driver getName]/Y"] $clock fast]
     set distance [expr {abs($feed_x - $x) + abs($feed_y - $y)}]
     utl::info FLW 972 [format "pass %d: %s on %s, %.0f um away, %.0f ps from a feed at %.0f ps, target %.0f ps" \
       $pass [$inst getName] [$feed getName] [expr {$distance / double($dbu)}] \
@@ -259,14 +499,25 @@ source [file join [file dirname [info script]] scan_order.tcl]
 
 # scan_en is left free here, so that the scan paths get hold repair; sign-off's modes hold it by case analysis
 unset_case_analysis [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports {scan_out[*]}]
+
+# Every data port is repaired to 10 ps of hold beyond the margin, since flat timing at the top loses 4 to 6 ps
+# against the block alone. The minimum delays move by that much in this session only.
+set core_arrival [at_mean_arrival clk_core]
+set reg_arrival [at_mean_arrival clk_reg]
+set_input_delay {*}$core_arrival -min -10 [get_ports {key_valid key_data[*] key_handle[*] scan_in[*]}]
+set_output_delay {*}$core_arrival -min 10 [get_ports {key_ready res_valid res_data[*] scan_out[*]}]
+set_input_delay {*}$reg_arrival -min -10 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_output_delay {*}$reg_arrival -min 10 [get_ports {reg_ack reg_rdata[*]}]
 
 # Shift mode clocks both domains in phase from the tester, and times the functional crossings between them, so
 # their hold checks are lifted back in here. The SDC written for the later stages keeps them, so global routing
 # repairs them too.
 unset_path_exceptions -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 unset_path_exceptions -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+
+# The library's delay cells are barred with the platform's other weak cells. Hold repair may use them, since one
+# HB4 gives about the delay of four BUFx2 in the same area.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
 
 estimate_parasitics -placement
 # the key pipeline's stage-to-stage paths need a hold buffer on most of their flops, more than the default cap of a

@@ -93,9 +93,23 @@ foreach entry $chains {
   }
 }
 
+# each leaf's distance from its clock's mean arrival at the slow corner: a chain's last register drives scan_out,
+# which the port skew check holds to the mean, so each chain ends on the leaf nearest it
+set ::leaf_offsets {}
+foreach clock {clk_core clk_reg} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set leaf_times {}
+  dict for {pin corners} $pins {
+    dict lappend leaf_times [[[sta::sta_to_db_pin $pin] getNet] getName] [dict get $corners slow]
+  }
+  dict for {leaf times} $leaf_times {
+    dict set ::leaf_offsets $leaf [expr {abs([tcl::mathop::+ {*}$times] / [llength $times] - [dict get $means slow])}]
+  }
+}
+
 # each domain's run of a chain: units grouped by leaf, leaves in the order the old chain reached them, and within
-# a leaf the nearest unit next
-proc scan_reorder {elements start} {
+# a leaf the nearest unit next; a chain's final run ends on its leaf nearest the mean
+proc scan_reorder {elements start {final 0}} {
   set units {}
   foreach element $elements {
     if {[llength $units] && [dict exists $::stage_after [lindex $units end end]] &&
@@ -108,6 +122,18 @@ proc scan_reorder {elements start} {
   set leaves {}
   foreach unit $units {
     dict lappend leaves [scan_leaf [lindex $unit 0]] $unit
+  }
+  if {$final} {
+    set last ""
+    dict for {name members} $leaves {
+      if {![dict exists $::leaf_offsets $name]} continue
+      if {$last eq "" || [dict get $::leaf_offsets $name] < [dict get $::leaf_offsets $last]} { set last $name }
+    }
+    if {$last ne ""} {
+      set members [dict get $leaves $last]
+      dict unset leaves $last
+      dict set leaves $last $members
+    }
   }
   set order {}
   lassign [scan_location $start] x y
@@ -155,12 +181,12 @@ foreach entry $chains {
     }
   }
   if {$latch_index < 0} {
-    set order [scan_reorder $elements $start]
+    set order [scan_reorder $elements $start 1]
     set latch ""
   } else {
     set latch [lindex $elements $latch_index]
     set first_part [scan_reorder [lrange $elements 0 [expr {$latch_index - 1}]] $start]
-    set second_part [scan_reorder [lrange $elements [expr {$latch_index + 1}] end] [lindex $first_part end]]
+    set second_part [scan_reorder [lrange $elements [expr {$latch_index + 1}] end] [lindex $first_part end] 1]
     set order [concat $first_part [list $latch] $second_part]
   }
 
