@@ -243,7 +243,6 @@ signoff-own: $(FINAL)/6_final.gds $(VIEWS)/$(DESIGN).v own-bad
 	  $(call MEASURE,clock_tree,clock_tree_$$mode,$(FINAL)/6_final) MEASURE_SDC=$(CURDIR)/flow/sdc/$$mode.sdc \
 	    MEASURE_SPEF=$(abspath $(FINAL))/6_final.spef MEASURE_OUT=$(OWN)/clock_tree_$$mode.txt; \
 	done
-	$(MAKE) --no-print-directory port-hold clock-trace
 	tests/scan/flush.sh $(VIEWS)/$(DESIGN).v
 
 # each own measurement on a copy of a database with one defect: the measurement must print FAIL and exit non-zero
@@ -281,6 +280,7 @@ ir-map: $(FINAL)/6_final.odb flow/macros.tcl flow/voltage_map.py
 # checks of the hand-off views, whose models and abstract signoff's rebuilt check compares with the committed ones
 signoff: $(FINAL)/6_final.gds signoff-own views
 	status=0; $(MAKE) --no-print-directory views-check || status=$$?; $(MAKE) --no-print-directory views-bad || status=$$?; \
+	  $(MAKE) --no-print-directory port-hold || status=$$?; $(MAKE) --no-print-directory clock-trace || status=$$?; \
 	  signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -D variant=$(VARIANT) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=$$?; \
 	  $(MAKE) --no-print-directory ir-map; exit $$status
 
