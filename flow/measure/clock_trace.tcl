@@ -69,17 +69,23 @@ sta::worst_slack_cmd max
 # every register's mean at SS, over the registers that the own skew measurement takes
 set measured {}
 dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core] {
-  dict set measured $pin 1
+  dict set measured $pin $corners
 }
 set register_times {}
 set branch_rows {}
 dict for {name entry} $sinks {
   lassign $entry branch above below is_macro
-  set slow [arrival $name slow]
-  set fast [arrival $name fast]
+  set pin [sta::find_pin $name]
+  if {[dict exists $measured $pin]} {
+    set slow [expr {[dict get $measured $pin slow] * 1e12}]
+    set fast [expr {[dict get $measured $pin fast] * 1e12}]
+  } else {
+    set slow [arrival $name slow]
+    set fast [arrival $name fast]
+  }
   dict set sinks $name [list $branch $above $below $is_macro $slow $fast]
   if {$slow eq ""} continue
-  set kind [expr {$is_macro ? "sram" : [dict exists $measured [sta::find_pin $name]] ? "reg" : "other"}]
+  set kind [expr {$is_macro ? "sram" : [dict exists $measured $pin] ? "reg" : "other"}]
   if {$kind eq "reg"} { lappend register_times $slow }
   set key [list $branch [expr {$branch eq "root" ? [unit $name] : [unit $branch]}] $kind]
   dict lappend branch_rows $key [list $slow $above $below]
