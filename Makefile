@@ -113,8 +113,9 @@ ECO_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/eco
 ORFS_ECO = $(ORFS) FLOW_VARIANT=eco
 ECO_SETUP_TARGET_PS := 10
 ECO_HOLD_TARGET_PS := 10
-# port registers within 40 ps of the mean clock arrival, against sign-off's 5% of the period (47 ps)
-ECO_SKEW_TARGET_PS := 40
+# every register within 35 ps of the mean clock arrival, so the skew over every register stays within 70 ps and
+# each port register within sign-off's 5% of the period (47 ps)
+ECO_SKEW_TARGET_PS := 35
 
 $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl flow/sdc/func_scan.sdc
 	mkdir -p $(ECO_RESULTS)

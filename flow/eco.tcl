@@ -1,7 +1,7 @@
-# Timing ECO on the routed database: the clock gate and buffers above a late port register, and cells on the worst
-# setup paths, take their SLVT twin, and cells on the worst hold paths their RVT twin. A twin has the same outline
-# and pins, so no wire changes and no cell moves. A swap that would bring the other check under its target is taken
-# back.
+# Timing ECO on the routed database: clock buffers that clock only late registers, and cells on the worst setup
+# paths, take their SLVT twin; clock buffers that clock only early registers, and cells on the worst hold paths,
+# their RVT twin. A twin has the same outline and pins, so no wire changes and no cell moves. A swap that would
+# bring the other check under its target is taken back.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_IN)
@@ -124,98 +124,125 @@ proc swap_rounds {delay scene target flavor with_registers other_delay other_sce
   utl::info FLW 981 "$delay: $swapped cells swapped to $flavor, $taken_back taken back"
 }
 
-# port registers clocked late: port budgets count from the mean clock arrival at the port registers, and sign-off
-# allows each of them 5% of the period from that mean. Scan chains end where flow/scan_order.tcl leaves them, so a
-# chain's last flop can sit deep in a gated branch. The clock gate and buffers above such a register take their
-# SLVT twin, which moves only that gated branch.
+# setup first, so that the clock swaps below are judged against a met setup
+swap_rounds max slow $setup_target SL 0 min fast $hold_target
+
+# Clock balance with extracted parasitics. The tree is balanced on estimated wires after it is built, and whole run
+# 8's skew over every register grew from 87.9 ps there to 114.8 ps once routed. Each run of buffers that clocks only late
+# registers takes its SLVT twin, and each run that clocks only early ones its RVT twin, so no wire changes. A swap
+# that brings setup or hold under its target, and lower than before, is taken back.
 set skew_target [expr {$::env(ECO_SKEW_TARGET_PS) * 1e-12}]
-# the registers at the data ports, which the port budgets name; resets and scan_en are left out
-proc port_registers {clock} {
+
+# registers below a tree cell, through buffers, inverters and gates
+proc clock_sinks {inst} {
+  global sink_cache
+  set name [$inst getName]
+  if {[info exists sink_cache($name)]} { return $sink_cache($name) }
   set found {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {![regexp {^(key_|res_|reg_|scan_in|scan_out)} [$bterm getName]]} continue
-    set nets [list [$bterm getNet]]
-    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
-      set next {}
-      foreach net $nets {
-        foreach iterm [$net getITerms] {
-          if {([$bterm getIoType] eq "INPUT") != [$iterm isInputSignal]} continue
-          set inst [$iterm getInst]
-          set master [[$inst getMaster] getName]
-          if {[regexp {^(SDFH|DFF)} $master]} {
-            dict set found [$inst getName] $inst
-          } elseif {[string match BUF* $master]} {
-            lappend next [[$inst findITerm [expr {[$bterm getIoType] eq "INPUT" ? "Y" : "A"}]] getNet]
-          }
-        }
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[regexp {^(BUF|INV|ICG)} [[$load getMaster] getName]]} {
+        lappend found {*}[clock_sinks $load]
+      } elseif {![[$load getMaster] isBlock]} {
+        lappend found "[$load getName]/[[$iterm getMTerm] getName]"
       }
-      set nets $next
     }
   }
-  set pins {}
-  dict for {name inst} $found {
-    set clock_pin [sta::find_pin "[$inst getName]/CLK"]
-    if {[lsearch -exact [lmap each [get_property $clock_pin clocks] {get_full_name $each}] $clock] >= 0} { lappend pins $clock_pin }
-  }
-  return $pins
+  set sink_cache($name) $found
+  return $found
 }
-# lateness as the port budgets see it: each register's latency midway between early and late, against the mean over
-# every register of the clock, at the slow corner
-proc late_registers {clock target} {
+
+# the tree cells above a register whose registers all lie on one side of the mean, nearest first
+proc one_sided_cells {register offsets side} {
+  set cells {}
+  set net [[sta::sta_to_db_pin [sta::find_pin $register]] getNet]
+  for {set depth 0} {$depth < 24} {incr depth} {
+    if {[llength [$net getBTerms]]} break
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} break
+    foreach sink [clock_sinks $driver] {
+      if {![dict exists $offsets $sink]} continue
+      if {$side * [dict get $offsets $sink] <= 0} { return $cells }
+    }
+    lappend cells $driver
+    set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+    set net [$input getNet]
+  }
+  return $cells
+}
+
+proc register_offsets {clock} {
   lassign [::clock_arrival::measure $clock] name latencies means
   set mean [dict get $means slow]
-  set late {}
-  set count 0
-  foreach pin [port_registers $clock] {
-    if {![dict exists $latencies $pin slow]} continue
-    incr count
-    set lateness [expr {[dict get $latencies $pin slow] - $mean}]
-    if {$lateness > $target} { lappend late [list $pin $lateness] }
+  set offsets {}
+  dict for {pin corners} $latencies {
+    dict set offsets [get_full_name $pin] [expr {[dict get $corners slow] - $mean}]
   }
-  utl::info FLW 986 [format "%s: %d port registers, %d more than %.0f ps after the mean" $clock $count [llength $late] \
-    [expr {$target * 1e12}]]
-  return $late
+  return $offsets
 }
-proc lateness {clock pin} {
-  lassign [::clock_arrival::measure $clock] name latencies means
-  expr {[dict get $latencies $pin slow] - [dict get $means slow]}
-}
+
 foreach clock {clk_core clk_reg} {
-  foreach entry [late_registers $clock $skew_target] {
-    lassign $entry pin lateness
-    set cells {}
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    for {set depth 0} {$depth < 4} {incr depth} {
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  for {set round 1} {$round <= 3} {incr round} {
+    array unset sink_cache
+    set offsets [register_offsets $clock]
+    set values [dict values $offsets]
+    utl::info FLW 986 [format "%s round %d: registers from %+.1f to %+.1f ps about the mean" $clock $round \
+      [expr {[tcl::mathfunc::min {*}$values] * 1e12}] [expr {[tcl::mathfunc::max {*}$values] * 1e12}]]
+
+    # one group of cells for each run of one-sided buffers, the worst registers first
+    set groups {}
+    set grouped {}
+    foreach entry [lsort -real -decreasing -index 1 [lmap {pin offset} $offsets { list $pin [expr {abs($offset)}] }]] {
+      lassign $entry pin distance
+      if {$distance <= $skew_target} break
+      set side [expr {[dict get $offsets $pin] > 0 ? 1 : -1}]
+      set cells [lmap inst [one_sided_cells $pin $offsets $side] {
+        if {[dict exists $grouped [$inst getName]]} continue
+        set inst
+      }]
+      if {![llength $cells]} continue
+      foreach inst $cells { dict set grouped [$inst getName] 1 }
+      lappend groups [list $pin $side $cells]
+    }
+    if {![llength $groups]} break
+
+    set changed 0
+    foreach group $groups {
+      lassign $group pin side cells
+      set flavor [expr {$side > 0 ? "SL" : "R"}]
+      set setup_before [sta::worst_slack_cmd max]
+      set hold_before [sta::worst_slack_cmd min]
+      set swapped {}
+      foreach inst $cells {
+        set twin [vt_twin [$inst getMaster] $flavor]
+        if {$twin eq ""} continue
+        lappend swapped [list $inst [$inst getMaster]]
+        $inst swapMaster $twin
       }
-      if {$driver eq "" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} break
-      lappend cells $driver
-      if {[string match ICG* [[$driver getMaster] getName]]} break
-      set net [[$driver findITerm A] getNet]
+      if {![llength $swapped]} continue
+      set setup_after [sta::worst_slack_cmd max]
+      set hold_after [sta::worst_slack_cmd min]
+      if {($setup_after < $setup_target && $setup_after < $setup_before) ||
+          ($hold_after < $hold_target && $hold_after < $hold_before)} {
+        foreach entry $swapped { [lindex $entry 0] swapMaster [lindex $entry 1] }
+        utl::warn FLW 987 "$pin: clock swaps to $flavor taken back, they cost setup or hold"
+        continue
+      }
+      incr changed
+      utl::info FLW 988 [format "%s, %+.1f ps from the mean: %d cells to %s" $pin \
+        [expr {[dict get $offsets $pin] * 1e12}] [llength $swapped] $flavor]
     }
-    set setup_before [sta::worst_slack_cmd max]
-    set hold_before [sta::worst_slack_cmd min]
-    set swapped {}
-    foreach inst $cells {
-      set twin [vt_twin [$inst getMaster] SL]
-      if {$twin eq ""} continue
-      lappend swapped [list $inst [$inst getMaster]]
-      $inst swapMaster $twin
-    }
-    set setup_after [sta::worst_slack_cmd max]
-    set hold_after [sta::worst_slack_cmd min]
-    if {($setup_after < $setup_target && $setup_after < $setup_before) || ($hold_after < $hold_target && $hold_after < $hold_before)} {
-      foreach entry $swapped { [lindex $entry 0] swapMaster [lindex $entry 1] }
-      utl::warn FLW 987 "[get_full_name $pin]: clock swaps taken back, they cost setup or hold"
-      continue
-    }
-    utl::info FLW 988 [format "%s, %.1f ps after the mean: %s to SL, now %.1f ps" [get_full_name $pin] \
-      [expr {$lateness * 1e12}] [join [lmap entry $swapped {[lindex $entry 0] getName}] {, }] \
-      [expr {[lateness $clock $pin] * 1e12}]]
+    if {!$changed} break
   }
-  late_registers $clock $skew_target
+  set values [dict values [register_offsets $clock]]
+  utl::info FLW 989 [format "%s: registers from %+.1f to %+.1f ps about the mean" $clock \
+    [expr {[tcl::mathfunc::min {*}$values] * 1e12}] [expr {[tcl::mathfunc::max {*}$values] * 1e12}]]
 }
 eco_report "after the clock swaps"
 
@@ -224,6 +251,31 @@ swap_rounds max slow $setup_target SL 0 min fast $hold_target
 # for hold the launching register is swapped too, since its clock-to-output counts as well
 swap_rounds min fast $hold_target R 1 max slow $setup_target
 eco_report "after the ECO"
+
+# pins over the slew limit: the driver of each one's net takes its SLVT twin, which drives the same wire faster
+for {set round 1} {$round <= 3 && [sta::max_slew_violation_count] > 0} {incr round} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $report \n] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} { dict set drivers [[$driver getInst] getName] [$driver getInst] }
+    }
+  }
+  set count 0
+  dict for {name inst} $drivers {
+    set twin [vt_twin [$inst getMaster] SL]
+    if {$twin eq ""} continue
+    $inst swapMaster $twin
+    incr count
+  }
+  eco_report "slew round $round, $count drivers to SL"
+  if {!$count} break
+}
 
 set still [find_timing_paths -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -slack_max 0]
 if {[llength $still] > 0} {
