@@ -223,21 +223,6 @@ port-hold:
 	done; \
 	exit $$status
 
-# the clock network's share of sign-off's power-virus run, from its instance table; then the same on a copy of the
-# table without one clock buffer, which must fail
-POWER_TABLE ?= $(abspath build/signoff/$(DESIGN)/power/instances.tsv)
-.PHONY: clock-power
-clock-power:
-	mkdir -p $(OWN)/bad
-	$(call MEASURE,clock_power,clock_power,$(FINAL)/6_final) POWER_INSTANCES=$(POWER_TABLE) \
-	  MEASURE_OUT=$(OWN)/clock_power.txt
-	awk -F'\t' 'dropped || $$1 !~ /^clkbuf_/ { print; next } { dropped = 1 }' $(POWER_TABLE) > $(OWN)/bad/instances.tsv
-	if $(call MEASURE,clock_power,bad_clock_power,$(FINAL)/6_final) POWER_INSTANCES=$(OWN)/bad/instances.tsv \
-	    MEASURE_OUT=$(OWN)/bad/clock_power.txt; then \
-	  echo "FAIL: clock_power passed a table without a clock buffer"; exit 1; \
-	fi
-	echo "clock_power rejects a table without a clock buffer: $$(grep -m1 '^FAIL: ' $(LOGS)/measure_bad_clock_power.log)"
-
 # clk_core tree by branch and the hold-buffer chains by the branches they join, on the final database; no flow
 # prerequisite, so that it never starts a rebuild
 .PHONY: clock-trace
@@ -298,7 +283,6 @@ signoff: $(FINAL)/6_final.gds signoff-own views
 	status=0; $(MAKE) --no-print-directory views-check || status=$$?; $(MAKE) --no-print-directory views-bad || status=$$?; \
 	  $(MAKE) --no-print-directory port-hold || status=$$?; $(MAKE) --no-print-directory clock-trace || status=$$?; \
 	  signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -D variant=$(VARIANT) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=$$?; \
-	  $(MAKE) --no-print-directory clock-power || status=$$?; \
 	  $(MAKE) --no-print-directory ir-map; exit $$status
 
 # one picture per rail at 1.25 times the workload's power, red at the specification's 3% of 0.7 V

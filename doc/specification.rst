@@ -64,6 +64,21 @@ and FF, and hold is met at SS and FF. The two domains meet only in the command
 crossing and the reset-state crossings, through two-flop synchronizers and
 data held stable by the handshake.
 
+The clock tree is balanced at its branch heads after it is built. Each clock
+gate, and each buffer of the ungated tree that drives registers, is hung on
+the tree net whose arrival brings its registers to the clock's mean at SS, and
+a branch that is still early takes buffers at its head. The timing ECO
+balances the routed tree again with extracted parasitics. Clock buffers and
+gates that clock only registers more than 35 ps late take their SLVT twin, and
+those that clock only registers more than 35 ps early take their RVT twin. The
+``clk_reg`` root is delayed until its registers' mean insertion equals
+``clk_core``'s, because shift mode drives both ports in phase and times the
+command crossings between them. Each scan chain ends on the clock leaf nearest
+the mean, since its last register drives ``scan_out``. Hold repair may use the
+library's delay cells (``HB1xp67`` to ``HB4xp67``), and the data ports are
+repaired to 10 ps of hold more than the rest, which flat timing at the top
+needs.
+
 Resets
 ------
 
