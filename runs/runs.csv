@@ -22,3 +22,6 @@ backend_eco,639f5a2,5,6_final (whole run 5; ECO: 171 SLVT swaps),11.8,0,0.6,,0,7
 backend_eco,00dbb22,5,6_final (whole run 6; ECO: 171 SLVT and 43 RVT swaps),11.8,0,10.1,,0,7325,58.1,backend_eco.rst
 backend_closure,9d4cbca,5,6_final (whole run 7; clean clone; ECO: 126 SLVT and 35 RVT swaps; port skew 62.5 ps over),12.6,0,10.0,0,0,7039,57.2,backend_closure.rst
 backend_closure,413df57,5,6_final (whole run 8; run 7's routed database; ECO with the clock pass; SIGNOFF PASS),12.5,0,10.0,0,0,7039,57.2,backend_closure.rst
+backend_clock_trace,919cb29,5,4_cts (tree stage run E from release 1.0's placement; estimated parasitics; skew 66.4 ps; 3048 hold cells),24.9,0,,,,,,backend_clock_trace.rst
+backend_clock_trace,60aa426,5,6_final (whole run 9; clean clone; SIGNOFF FAIL on 1 slew pin and the views; skew 79.2 ps; 3198 hold buffers),19.2,0,8.2,0,0,6725,56.1,backend_clock_trace.rst
+backend_clock_trace,63ea8d4,5,6_final (whole run 9b; run 9's routed database with the ECO's clock balance and slew pass; SIGNOFF FAIL on the views only; skew 67.1 ps),16.7,0,8.1,0,0,6725,56.1,backend_clock_trace.rst

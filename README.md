@@ -57,6 +57,33 @@ SRAM is an estimate. The power check charges each SRAM at least the specificatio
 3.5 mW for a 256x128 SRAM. `runs/backend_closure.rst` gives the run's figures, the drop probes
 and the hold-buffer breakdown.
 
+## Release 1.1 targets
+
+Release 1.1 recovers power and area in the clock tree and the hold repair. Its figures below come
+from whole run 9, a clean clone of commit 60aa426 (`make signoff SIGNOFF_ARGS=--record`), and
+whole run 9b, whole run 9's routed database with the ECO of commit 63ea8d4, which balances the
+clock again and mends slew (`runs/backend_clock_trace.rst`). Release 1.1 itself is not built yet:
+it needs one clean build of the release commit, and neither run is that.
+
+| Target | Release 1.0 | Whole run 9 | Whole run 9b |
+|---|---|---|---|
+| hold buffers, at most 4,200 | 8,380 | 3,198 | 3,198 |
+| `clk_core` skew over every register at SS, at most 70 ps | 114.8 ps | 79.2 ps | 67.1 ps |
+| power, power-virus workload at TT, below 71.7 mW | 71.7 mW | 71.3 mW | 71.3 mW |
+| clock network power (sign-off's figure) | 4.23 mW | 4.13 mW | 4.16 mW |
+| routed standard cells, below 48,971 | 48,971 | 43,639 | 43,639 |
+| routed utilization, below 57.2% | 57.2% | 56.1% | 56.1% |
+| port registers that the ECO's clock pass moves | 1 | 0 | none over 40 ps before it; the pass now balances every register |
+| hold at FF from and to the ports, at least +15 ps | +10.2 ps (shift, `key_valid`) | +18.9 ps | +16.6 ps |
+| setup at SS, func, at least +10 ps | +12.5 ps | +19.2 ps | +16.7 ps |
+| hold met at SS and FF, both modes | +27.7 / +10.0 ps | +27.8 / +8.2 ps | +12.6 / +8.1 ps |
+| slew, DRC | met | 1 pin 4.8 ps over at SS; DRC clean | met; DRC clean |
+| drop, nominal map, VDD / VSS | 1.17% / 1.60% | 1.17% / 1.60% | 1.17% / 1.60% |
+
+Both runs end SIGNOFF FAIL on `rebuilt`, because the committed views are release 1.0's; run 9 also
+fails `electrical` on the one slew pin. The shifted bump map and the slice example's maps were not
+run on either.
+
 ## Status
 
 Closed: the specification (`doc/`), the reference model, the RTL at full size with
@@ -73,8 +100,10 @@ checks (`make views-check`, `make views-bad`).
 Open: nothing in `signoff/pending`. Weaknesses found and listed: the testbench cannot see a
 regression of the guard against a held command running twice after a register reset
 (`tests/README.rst`); one control mutant in `fse_egress` survives; hold at FF is +10.0 ps inside
-the block, where flat timing at the top can lose 4 to 6 ps; the skew over every `clk_core`
-register rose to 114.8 ps at SS with the leaf-ordered chains, cause not traced.
+the block, where flat timing at the top can lose 4 to 6 ps (release 1.0; whole runs 9 and 9b
+are at +8.2 and +8.1 ps inside the block and at least +15 ps on the port paths). The rise of the
+`clk_core` skew in release 1.0 was traced to the tree builder's balance of gated branches
+(`runs/backend_clock_trace.rst`).
 
 ## Use
 
