@@ -203,8 +203,7 @@ for {set pass 0} {$pass < 8} {incr pass} {
     lassign [$head getAvgXY] found x y
     set below [downstream_nets [$head getInst]]
 
-    # the feed within twice the reach that lands nearest the wanted arrival; among those within the tolerance, one
-    # within the reach and nearest
+    # the feed that lands nearest the wanted arrival, the nearest one among those within the tolerance
     set best ""
     foreach feed $feeds {
       lassign $feed net location arrival
@@ -212,12 +211,11 @@ for {set pass 0} {$pass < 8} {incr pass} {
       lassign $location feed_x feed_y
       set distance [expr {abs($feed_x - $x) + abs($feed_y - $y)}]
       set expected [expr {$arrival + [dict get $head_offsets $head] + $wire_factor * $distance * $distance}]
-      if {$distance > 2 * $reach} continue
-      set candidate [list [expr {max(abs($expected - $wanted), $tolerance)}] [expr {$distance > $reach}] $distance $net $expected]
+      set candidate [list [expr {$distance > $reach}] [expr {max(abs($expected - $wanted), $tolerance)}] $distance $net $expected]
       if {$best eq "" || [ranks_before $candidate $best 3]} { set best $candidate }
     }
     if {$best eq ""} continue
-    lassign $best miss far distance net expected
+    lassign $best far miss distance net expected
     if {$net eq $current || $miss >= abs($offset)} continue
     $head disconnect
     $head connect $net

@@ -236,6 +236,10 @@ parasitics, before any routing.
      - 72.2 ps
      - 2,482
      - as E, judged by the spread of the branch means, with one move onto a net a pass
+   * - G
+     - 58.0 ps
+     - 2,909
+     - as E, with feeds up to 120 um away ranked by how near they land to the wanted arrival
 
 Run A showed that hanging gates on nets that also drive registers moves those registers, and
 that moving all gates each pass does not settle. The lead of run A and C was weighed and dropped.
@@ -369,3 +373,22 @@ now passes, and ``rebuilt`` fails only because the committed views are release 1
 
 Hold buffers (3,198), cells (43,639), utilization (56.1%) and the drop (1.17% / 1.60%) are run
 9's, since the ECO changes no cell count or placement.
+
+Run G's wider reach was committed with the ECO (63ea8d4) and taken out again in the next commit.
+It gave less skew and fewer hold cells at the tree, but it has not been through routing and
+sign-off, while whole runs 9 and 9b have. A clean build of the flow as it now stands repeats whole
+run 9 up to the ECO at the same thread count, and the ECO then gives whole run 9b's database.
+
+Not run or not closed
+---------------------
+
+* Release 1.1 is not built: it needs ``make signoff``, ``make signoff-shifted``, ``make ir-slices``
+  and ``signoff run --release`` on one clean build of one commit, with the new views committed.
+* The shifted bump map and the slice example's maps were not run on whole run 9 or 9b.
+* Hold at FF inside the block is +8.1 ps in whole run 9b (release 1.0: +10.0 ps). The port paths
+  keep at least +15 ps, so flat timing at the top keeps its margin there.
+* The new ECO pass moves clock buffers on every run by design. Before it, no port register was
+  more than 40 ps from the mean (port skew 35.9 ps in whole run 9), which is what the old
+  port-register pass looked for.
+* The key inputs' lead inside the port window was weighed and dropped (runs A and C above).
+
