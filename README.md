@@ -125,7 +125,8 @@ layout, and on planted defects), `make signoff` (the own measurements and the wh
 run; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), `make signoff-shifted` (power and drop
 at the shifted bump map), `make ir-slices` (the drop at the bump maps of the integration notes'
 slice example), `make ir-map`, `make ir-map-rails`, `make bump-currents`, `make bumps`,
-`make bumps-slices` and `make own-bad`. From a clean checkout, `make signoff` runs on 8 threads
+`make bumps-slices`, `make own-bad`, `make port-hold` (hold at FF on the port paths) and
+`make clock-trace` (the `clk_core` tree by branch and the hold buffers by branch). From a clean checkout, `make signoff` runs on 8 threads
 (`NUM_CORES`) and took between about 2 and 5 hours on machines of one kind: 125 minutes for
 whole run 7, 75 of them in detailed routing, and 4 hours 40 minutes for a rebuild of release 1.0
 on another machine, 2 hours 38 minutes of them in detailed routing. CI
