@@ -384,7 +384,8 @@ Not run or not closed
 
 * Release 1.1 is not built: it needs ``make signoff``, ``make signoff-shifted``, ``make ir-slices``
   and ``signoff run --release`` on one clean build of one commit, with the new views committed.
-* The shifted bump map and the slice example's maps were not run on whole run 9 or 9b.
+* ``make signoff-shifted`` on whole run 9b gave 1.26% (VDD) and 2.27% (VSS), both within 2.4%.
+  The slice example's further maps were not run on whole run 9 or 9b.
 * Hold at FF inside the block is +8.1 ps in whole run 9b (release 1.0: +10.0 ps). The port paths
   keep at least +15 ps, so flat timing at the top keeps its margin there.
 * The new ECO pass moves clock buffers on every run by design. Before it, no port register was

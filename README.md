@@ -79,10 +79,11 @@ it needs one clean build of the release commit, and neither run is that.
 | hold met at SS and FF, both modes | +27.7 / +10.0 ps | +27.8 / +8.2 ps | +12.6 / +8.1 ps |
 | slew, DRC | met | 1 pin 4.8 ps over at SS; DRC clean | met; DRC clean |
 | drop, nominal map, VDD / VSS | 1.17% / 1.60% | 1.17% / 1.60% | 1.17% / 1.60% |
+| drop, shifted map, VDD / VSS | 1.25% / 2.27% | not run | 1.26% / 2.27% |
 
 Both runs end SIGNOFF FAIL on `rebuilt`, because the committed views are release 1.0's; run 9 also
-fails `electrical` on the one slew pin. The shifted bump map and the slice example's maps were not
-run on either.
+fails `electrical` on the one slew pin. The slice example's further bump maps were not run on
+either.
 
 ## Status
 
