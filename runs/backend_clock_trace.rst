@@ -376,8 +376,9 @@ Hold buffers (3,198), cells (43,639), utilization (56.1%) and the drop (1.17% / 
 
 Run G's wider reach was committed with the ECO (63ea8d4) and taken out again in the next commit.
 It gave less skew and fewer hold cells at the tree, but it has not been through routing and
-sign-off, while whole runs 9 and 9b have. A clean build of the flow as it now stands repeats whole
-run 9 up to the ECO at the same thread count, and the ECO then gives whole run 9b's database.
+sign-off, while whole runs 9 and 9b have. Every flow file ahead of the ECO now equals commit
+60aa426's, so a clean build at the same thread count should repeat whole run 9 up to the ECO and
+whole run 9b after it. That build has not been run.
 
 Not run or not closed
 ---------------------
