@@ -127,10 +127,10 @@ proc swap_rounds {delay scene target flavor with_registers other_delay other_sce
 # setup first, so that the clock swaps below are judged against a met setup
 swap_rounds max slow $setup_target SL 0 min fast $hold_target
 
-# Clock balance with extracted parasitics. The tree is balanced on estimated wires after it is built, and whole run
-# 8's skew over every register grew from 87.9 ps there to 114.8 ps once routed. Each run of buffers that clocks only late
-# registers takes its SLVT twin, and each run that clocks only early ones its RVT twin, so no wire changes. A swap
-# that brings setup or hold under its target, and lower than before, is taken back.
+# Clock balance with extracted parasitics. The tree is balanced on estimated wires after it is built, and whole
+# run 8's skew over every register grew from 87.9 ps there to 114.8 ps once routed. Each run of buffers that
+# clocks only late registers takes its SLVT twin, and each run that clocks only early ones its RVT twin, so no
+# wire changes. A swap that brings setup or hold under its target, and lower than before, is taken back.
 set skew_target [expr {$::env(ECO_SKEW_TARGET_PS) * 1e-12}]
 
 # registers below a tree cell, through buffers, inverters and gates
@@ -274,7 +274,10 @@ for {set round 1} {$round <= 3 && [sta::max_slew_violation_count] > 0} {incr rou
     incr count
   }
   eco_report "slew round $round, $count drivers to SL"
-  if {!$count} break
+  if {!$count} {
+    utl::warn FLW 995 "[sta::max_slew_violation_count] pins over the slew limit with no driver left to swap"
+    break
+  }
 }
 
 set still [find_timing_paths -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -slack_max 0]
