@@ -80,10 +80,10 @@ it needs one clean build of the release commit, and neither run is that.
 | slew, DRC | met | 1 pin 4.8 ps over at SS; DRC clean | met; DRC clean |
 | drop, nominal map, VDD / VSS | 1.17% / 1.60% | 1.17% / 1.60% | 1.17% / 1.60% |
 | drop, shifted map, VDD / VSS | 1.25% / 2.27% | not run | 1.26% / 2.27% |
+| drop, slice example's seven further maps (`make ir-slices`), worst | 2.27% | not run | 2.27% |
 
 Both runs end SIGNOFF FAIL on `rebuilt`, because the committed views are release 1.0's; run 9 also
-fails `electrical` on the one slew pin. The slice example's further bump maps were not run on
-either.
+fails `electrical` on the one slew pin.
 
 ## Status
 
