@@ -173,7 +173,8 @@ foreach inst [$block getInsts] {
       lappend captures [sta::sta_to_db_inst [[$path pin] instance]]
     }
   }
-  foreach capture [lsort -unique $captures] {
+  # by name, so that a chain shared by several captures is counted on the same one in every run
+  foreach capture [lsort -unique -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $captures] {
     set clock_pin "[$capture getName]/CLK"
     if {![dict exists $sinks $clock_pin]} continue
     lassign [dict get $sinks $clock_pin] capture_branch - - - - capture_time
