@@ -75,7 +75,7 @@ above the slice's south edge:
 At the frozen width of 228.096 um each slice's offset moves by up to 13 um
 from the example's, and lies within 5 um of one of the offsets below.
 Offsets between them have not been run. The ir check was run at every map of
-the example (``make ir-slices``) on the routed database of whole run 8, at
+the example (``make ir-slices``) on the routed database of whole run 10, at
 the power-virus power, against 2.4%:
 
 .. list-table::
@@ -115,7 +115,7 @@ the power-virus power, against 2.4%:
    * - 15
      - VSS
      - slice example
-     - 1.70%
+     - 1.69%
      - 1.06%
    * - 35
      - VDD
@@ -130,7 +130,7 @@ the power-virus power, against 2.4%:
    * - 0
      - VDD at 0 um
      - shifted (rows at 0, 50 and 100 um)
-     - 1.25%
+     - 1.26%
      - 2.27%
 
 The slice's drop limit is the specification's, 3% of 0.7 V per rail at 1.25
@@ -141,8 +141,8 @@ within the same 3%.
 The drop in these checks starts at ideal sources on the M9 straps under each
 bump's pad.
 
-Each bump's current at 1.25 times the power-virus power (89.6 mW, from
-71.7 mW at TT in whole run 8), from the ir check's segment currents
+Each bump's current at 1.25 times the power-virus power (89.2 mW, from
+71.3 mW at TT in whole run 10), from the ir check's segment currents
 (``make bump-currents``):
 
 .. list-table::
@@ -153,19 +153,19 @@ Each bump's current at 1.25 times the power-virus power (89.6 mW, from
      - VDD bumps (mA)
      - VSS bumps (mA)
    * - nominal
-     - 8.6 at (25, 25), 16.0 at (25, 125), 15.1 at (75, 75), 18.3 at
+     - 8.3 at (25, 25), 15.9 at (25, 125), 14.9 at (75, 75), 18.2 at
        (125, 25), 8.2 at (125, 125), 23.4 at (175, 75), 20.2 at (225, 25),
        18.3 at (225, 125)
-     - 15.4 at (25, 75), 14.5 at (75, 25), 15.7 at (75, 125), 17.4 at
+     - 15.0 at (25, 75), 14.3 at (75, 25), 15.6 at (75, 125), 17.4 at
        (125, 75), 23.6 at (175, 25), 15.1 at (175, 125), 26.4 at (225, 75)
    * - shifted
-     - 1.7 at (0, 0), 11.9 at (0, 100), 15.8 at (50, 50), 7.7 at (100, 0),
-       15.5 at (100, 100), 20.9 at (150, 50), 21.8 at (200, 0), 32.7 at
+     - 1.7 at (0, 0), 11.7 at (0, 100), 15.4 at (50, 50), 7.7 at (100, 0),
+       15.5 at (100, 100), 20.9 at (150, 50), 21.8 at (200, 0), 32.8 at
        (200, 100)
-     - 5.5 at (0, 50), 5.7 at (50, 0), 24.4 at (50, 100), 19.1 at (100, 50),
+     - 5.2 at (0, 50), 5.6 at (50, 0), 24.1 at (50, 100), 19.0 at (100, 50),
        11.7 at (150, 0), 21.5 at (150, 100), 40.3 at (200, 50)
 
-Each rail carries 128 mA in all at 1.25 times the power. A bump on the
+Each rail carries 127 mA in all at 1.25 times the power. A bump on the
 slice's edge feeds only the straps beneath the part of its pad that lies over
 the slice, so its figure is that part's share.
 

@@ -395,8 +395,9 @@ size replaces that estimate. Five levels are the deepest allowed and so the
 nearest to it. The RTL timing fix that moved the select into the SRAM-to-flop
 stages (commit 0c903f5) took flat synthesis at five levels from 43,207 to
 36,806 cells, and the frozen RTL gives 36,792. Hold buffers, the clock tree
-and timing repair bring the routed block to 48,971 cells (whole run 8). No logic is
-added to reach a size, so the block stays below the estimate.
+and timing repair bring the routed block to 43,639 cells in release 1.1 (whole run
+10), and brought it to 48,971 in release 1.0 (whole run 8). No logic is added to
+reach a size, so the block stays below the estimate.
 
 Timing budget
 -------------
