@@ -376,22 +376,42 @@ Hold buffers (3,198), cells (43,639), utilization (56.1%) and the drop (1.17% / 
 
 Run G's wider reach was committed with the ECO (63ea8d4) and taken out again in the next commit.
 It gave less skew and fewer hold cells at the tree, but it has not been through routing and
-sign-off, while whole runs 9 and 9b have. Every flow file ahead of the ECO now equals commit
-60aa426's, so a clean build at the same thread count should repeat whole run 9 up to the ECO and
-whole run 9b after it. That build has not been run.
+sign-off, while whole runs 9 and 9b have. Every flow file ahead of the ECO now equals commit 60aa426's, so a clean build at the same thread
+count should repeat whole run 9 up to the ECO and whole run 9b after it. Whole run 10 below is that
+build.
+
+Whole run 10: release 1.1
+-------------------------
+
+A clean clone of commit f5e324f ran ``make signoff SIGNOFF_ARGS=--record`` in 2 hours 19 minutes on
+8 threads (detailed routing 1 hour 17 minutes), then ``make signoff-shifted`` and ``make
+ir-slices``. The tree stage's balance passes repeated whole run 9's, and the ECO whole run 9b's::
+
+    [INFO FLW-0976] balance pass 0: mean 400.1 ps, worst branch 70.2 ps from it, 42 heads moved
+    [INFO FLW-0976] balance pass 5: mean 408.6 ps, worst branch 52.9 ps from it, 17 heads moved
+    [INFO FLW-0980] slew round 1, 1 drivers to SL: setup WNS 16.7 ps, hold WNS 8.1 ps, slew violators 0
+    SIGNOFF FAIL numazu_fse (not signed off): 28 passed; failed: rebuilt; not applicable: lock, frozen, antenna, levels, record
+
+Its sign-off figures, its own measurements (``clock_tree``, ``port_hold``, ``hold_buffers``,
+``utilization``, ``vt_share``) and its ECO's swaps equal whole run 9b's, file for file. The views
+it built were committed (c7503df), and ``signoff run --release`` at that commit, in the same clone
+on the same database, gave SIGNOFF PASS. The shifted map gave 1.26% (VDD) and 2.27% (VSS), and the
+seven further maps passed, the worst at 2.27% (VDD, first column at 35 um). The bump currents moved
+by at most 0.4 mA from release 1.0's.
+
+The clock trace's split of a hold-buffer chain shared by several capture registers followed the
+registers' pointer order, so its reads of whole runs 9b and 10, whose databases are alike,
+differed in ten rows of its branch-pair table (the class totals agreed). It now orders them by name
+(af7a751), and two reads of whole run 10's database agree.
 
 Not run or not closed
 ---------------------
 
-* Release 1.1 is not built: it needs ``make signoff``, ``make signoff-shifted``, ``make ir-slices``
-  and ``signoff run --release`` on one clean build of one commit, with the new views committed.
-* ``make signoff-shifted`` on whole run 9b gave 1.26% (VDD) and 2.27% (VSS), and ``make
-  ir-slices`` passed at all seven further maps, the worst at 2.27% (VDD, first column at 35 um),
-  as in release 1.0. Bump currents were not computed again.
-* Hold at FF inside the block is +8.1 ps in whole run 9b (release 1.0: +10.0 ps). The port paths
-  keep at least +15 ps, so flat timing at the top keeps its margin there.
-* The new ECO pass moves clock buffers on every run by design. Before it, no port register was
-  more than 40 ps from the mean (port skew 35.9 ps in whole run 9), which is what the old
-  port-register pass looked for.
+* The target that the ECO's clock pass finds no register to fix is not met. The pass finds no port
+  register, but it now balances every register by design and moved 23 groups of inner registers,
+  up to 49.1 ps from the mean, with 35 clock cells. The skew target rests on it: without it the
+  tree gives 79.2 ps at SS (whole run 9).
+* Run G (58.0 ps at the tree) has not been routed.
+* Hold at FF inside the block is +8.1 ps (release 1.0: +10.0 ps). The port paths keep at least
+  +16.6 ps, so flat timing at the top keeps its margin there.
 * The key inputs' lead inside the port window was weighed and dropped (runs A and C above).
-

@@ -25,3 +25,4 @@ backend_closure,413df57,5,6_final (whole run 8; run 7's routed database; ECO wit
 backend_clock_trace,919cb29,5,4_cts (tree stage run E from release 1.0's placement; estimated parasitics; skew 66.4 ps; 3048 hold cells),24.9,0,,,,,,backend_clock_trace.rst
 backend_clock_trace,60aa426,5,6_final (whole run 9; clean clone; SIGNOFF FAIL on 1 slew pin and the views; skew 79.2 ps; 3198 hold buffers),19.2,0,8.2,0,0,6725,56.1,backend_clock_trace.rst
 backend_clock_trace,63ea8d4,5,6_final (whole run 9b; run 9's routed database with the ECO's clock balance and slew pass; SIGNOFF FAIL on the views only; skew 67.1 ps),16.7,0,8.1,0,0,6725,56.1,backend_clock_trace.rst
+backend_clock_trace,f5e324f,5,6_final (whole run 10; clean clone; release 1.1 at c7503df; SIGNOFF PASS with --release),16.7,0,8.1,0,0,6725,56.1,backend_clock_trace.rst
