@@ -404,14 +404,68 @@ registers' pointer order, so its reads of whole runs 9b and 10, whose databases 
 differed in ten rows of its branch-pair table (the class totals agreed). It now orders them by name
 (af7a751), and two reads of whole run 10's database agree.
 
+Run G through routing
+---------------------
+
+Run G (branch heads may take feeds up to twice the reach, commit 63ea8d4's tree stage) was routed
+from release 1.0's placement, which equals whole run 10's, and the current ECO (commit 5d10527's,
+``ECO_SKEW_TARGET_PS`` 35) was run on it. Detailed routing took 1 hour 34 minutes and ended with no
+violation. The ECO's own session read::
+
+    [INFO FLW-0980] before the ECO: setup WNS -54.6 ps, hold WNS 4.3 ps, slew violators 5
+    [INFO FLW-0986] clk_core round 1: registers from -25.8 to +44.7 ps about the mean
+    [INFO FLW-0988] u_verifier.lookup_3$_SDFF_PP0_/CLK, +36.2 ps from the mean: 3 cells to SL
+    [INFO FLW-0988] scan_lockup_15/CLK, +44.9 ps from the mean: 3 cells to SL
+    [INFO FLW-0989] clk_core: registers from -25.4 to +33.3 ps about the mean
+    [INFO FLW-0980] slew round 2, 0 drivers to SL: setup WNS 10.8 ps, hold WNS 10.0 ps, slew violators 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Whole run 10
+     - Run G
+   * - ``clk_core`` skew over every register, SS / TT / FF, routed, before the ECO
+     - 79.2 / 60.4 / 56.5 ps
+     - 70.4 / 43.9 / 37.8 ps
+   * - the same after the ECO
+     - 67.1 / 60.5 / 56.7 ps
+     - 58.7 / 43.9 / 37.8 ps
+   * - groups that the ECO's clock pass moved (latest before it), clock cells swapped
+     - 23 (+49.1 ps), 35
+     - 2 (+44.9 ps), 6
+   * - hold buffers, at the tree / after global route
+     - 3,048 / 3,198
+     - 2,909 / 3,321
+   * - cells after global route
+     - 43,639
+     - 43,755
+   * - setup at SS before / after the ECO (the ECO's session)
+     - -27.5 / +16.7 ps
+     - -54.6 / +10.8 ps
+   * - slew violators after the ECO (the ECO's session)
+     - 0
+     - 1
+
+Run G's wider reach took 8.8 ps off the routed skew at SS, but the repair after global route added
+412 hold buffers where whole run 10's added 150, setup before the ECO was 27 ps worse, and one slew
+pin stayed over the limit. Its tree left only two sinks beyond 35 ps of the mean, the lockup latch
+of scan chain 15 (+44.9 ps) and one verifier register (+36.2 ps), where whole run 10's left 23
+groups, but the ECO's clock pass still found work. Run G was measured by the project's
+``clock_tree`` and ``hold_buffers`` scripts and the ECO's own session only. Sign-off, power, the
+drop and ``port_hold`` were not run on it.
+
 Not run or not closed
 ---------------------
 
 * The target that the ECO's clock pass finds no register to fix is not met. The pass finds no port
   register, but it now balances every register by design and moved 23 groups of inner registers,
   up to 49.1 ps from the mean, with 35 clock cells. The skew target rests on it: without it the
-  tree gives 79.2 ps at SS (whole run 9).
-* Run G (58.0 ps at the tree) has not been routed.
+  tree gives 79.2 ps at SS (whole run 9). Run G's routed tree, the second attempt, left the pass
+  two sinks (chain 15's lockup latch at +44.9 ps and a verifier register at +36.2 ps), at the
+  cost of 123 more hold buffers, 27 ps of setup before the ECO and one slew pin that the ECO
+  could not mend. A third attempt has not been made.
+* Run G went through routing and the ECO but not through sign-off (see above).
 * Hold at FF inside the block is +8.1 ps (release 1.0: +10.0 ps). The port paths keep at least
   +16.6 ps, so flat timing at the top keeps its margin there.
 * The key inputs' lead inside the port window was weighed and dropped (runs A and C above).

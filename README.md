@@ -84,9 +84,12 @@ The ECO's clock pass was widened in release 1.1 to balance every register on the
 database, not only the port registers, and the skew target rests on it. With release 1.0's ECO,
 which moves only port registers, the same flow gives 79.2 ps at SS (whole run 9). Of the five
 tree-stage attempts in `runs/backend_clock_trace.rst` (runs A, C, E, F and G, judged at the tree
-with estimated parasitics), E is the one built here. G reached 58.0 ps at the tree against E's
-66.4 ps but has not been routed. The target on the ECO's clock pass stays open with the figure
-above.
+with estimated parasitics), E is the one built here. G, the second attempt, was routed from the
+same placement: its tree left the ECO's clock pass two sinks (the lockup latch of scan chain 15 at
++44.9 ps and one verifier register at +36.2 ps) and gave 58.7 ps at SS after the ECO, but it took
+123 more hold buffers, 27 ps of setup before the ECO and one slew pin that the ECO could not mend,
+so it was not built as the release. The target on the ECO's clock pass stays open with the figure
+above, after two attempts.
 
 ## Release notes
 
