@@ -455,6 +455,16 @@ groups, but the ECO's clock pass still found work. Run G was measured by the pro
 ``clock_tree`` and ``hold_buffers`` scripts and the ECO's own session only. Sign-off, power, the
 drop and ``port_hold`` were not run on it.
 
+The clock trace was also run on whole run 10's tree-stage database (``4_cts``, estimated parasitics)
+and on its routed database before the ECO. Across the 55 register branches, routing moved each
+branch's offset from the mean by 3.9 ps (standard deviation) and by at most 10.7 ps. The late end
+was already there at the tree stage: the key pipeline's stage-13 gate sat 37.1 ps above the mean
+there (41.3 ps routed), the root's ``u_cmd_cdc`` registers 34.9 ps, the policers' word-store gate
+31.6 ps and the fourth tree level's leaf gate 20.6 ps. Run G, which widened the balance's reach
+for every head, left only two sinks beyond 35 ps, which suggests that these branches had no earlier
+feed within the reach. That has not been checked branch by branch. A third attempt would widen the
+reach only for branches that stay late.
+
 Not run or not closed
 ---------------------
 
@@ -464,7 +474,8 @@ Not run or not closed
   tree gives 79.2 ps at SS (whole run 9). Run G's routed tree, the second attempt, left the pass
   two sinks (chain 15's lockup latch at +44.9 ps and a verifier register at +36.2 ps), at the
   cost of 123 more hold buffers, 27 ps of setup before the ECO and one slew pin that the ECO
-  could not mend. A third attempt has not been made.
+  could not mend. A third attempt, a wider reach only for branches that stay late, has not been
+  made.
 * Run G went through routing and the ECO but not through sign-off (see above).
 * Hold at FF inside the block is +8.1 ps (release 1.0: +10.0 ps). The port paths keep at least
   +16.6 ps, so flat timing at the top keeps its margin there.
