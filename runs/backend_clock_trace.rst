@@ -458,12 +458,44 @@ drop and ``port_hold`` were not run on it.
 The clock trace was also run on whole run 10's tree-stage database (``4_cts``, estimated parasitics)
 and on its routed database before the ECO. Across the 55 register branches, routing moved each
 branch's offset from the mean by 3.9 ps (standard deviation) and by at most 10.7 ps. The late end
-was already there at the tree stage: the key pipeline's stage-13 gate sat 37.1 ps above the mean
-there (41.3 ps routed), the root's ``u_cmd_cdc`` registers 34.9 ps, the policers' word-store gate
-31.6 ps and the fourth tree level's leaf gate 20.6 ps. Run G, which widened the balance's reach
+was already there at the tree stage: the counters' word-store gate sat 44.2 ps above the mean
+there (47.7 ps routed), the key pipeline's stage-13 gate 37.1 ps (41.3 ps routed), the root's
+``u_cmd_cdc`` registers 34.9 ps and the policers' word-store gate 31.6 ps. Run G, which widened the balance's reach
 for every head, left only two sinks beyond 35 ps, which suggests that these branches had no earlier
 feed within the reach. That has not been checked branch by branch. A third attempt would widen the
 reach only for branches that stay late.
+
+Run H: a wider reach for late branches only
+-------------------------------------------
+
+Run H kept run E's rule for every head and let only a head whose branch sat more than 15 ps late
+take a feed up to twice the reach, ranked by how near it lands to the wanted arrival, as run G
+did for all heads. It started from whole run 10's placement and was judged at the tree stage with
+estimated parasitics::
+
+    [INFO FLW-0979] heads kept where the worst branch was 43.6 ps from the mean
+    clk_core registers 8010, SS min 399.6 mean 421.8 max 470.3 ps, skew 70.7 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage run
+     - Skew over every register, SS
+     - Hold cells
+     - Register branches whose mean is more than 30 ps late
+   * - E (whole run 10)
+     - 66.4 ps
+     - 3,048
+     - 11, the latest the counters' word store at +44.2 ps
+   * - H
+     - 70.7 ps
+     - 2,931
+     - 4, the latest the key pipeline's stages 13 and 14 at +33.0 ps; one register under the third
+       tree level's node gate sits at +48.5 ps
+
+Run H left fewer branches late than run E, but one register at +48.5 ps and a wider skew, so it
+missed at the tree stage. It was stopped in global routing, before detailed routing, and its
+change to ``flow/repair.tcl`` was not committed.
 
 Not run or not closed
 ---------------------
@@ -474,8 +506,11 @@ Not run or not closed
   tree gives 79.2 ps at SS (whole run 9). Run G's routed tree, the second attempt, left the pass
   two sinks (chain 15's lockup latch at +44.9 ps and a verifier register at +36.2 ps), at the
   cost of 123 more hold buffers, 27 ps of setup before the ECO and one slew pin that the ECO
-  could not mend. A third attempt, a wider reach only for branches that stay late, has not been
-  made.
+  could not mend. Run H, the third attempt, gave the wider reach to late branches only. It left 4
+  branches more than 30 ps late at the tree stage where run E left 11, but one register at
+  +48.5 ps and 70.7 ps of skew, so it was not routed. The target stays open after three attempts
+  with release 1.1's figure. Why the key pipeline's last stages and the counters' gates stay late
+  has not been traced branch by branch.
 * Run G went through routing and the ECO but not through sign-off (see above).
 * Hold at FF inside the block is +8.1 ps (release 1.0: +10.0 ps). The port paths keep at least
   +16.6 ps, so flat timing at the top keeps its margin there.

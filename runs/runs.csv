@@ -27,3 +27,4 @@ backend_clock_trace,60aa426,5,6_final (whole run 9; clean clone; SIGNOFF FAIL on
 backend_clock_trace,63ea8d4,5,6_final (whole run 9b; run 9's routed database with the ECO's clock balance and slew pass; SIGNOFF FAIL on the views only; skew 67.1 ps),16.7,0,8.1,0,0,6725,56.1,backend_clock_trace.rst
 backend_clock_trace,f5e324f,5,6_final (whole run 10; clean clone; release 1.1 at c7503df; SIGNOFF PASS with --release),16.7,0,8.1,0,0,6725,56.1,backend_clock_trace.rst
 backend_clock_trace,63ea8d4,5,6_final (run G; release 1.0 placement; tree stage of 63ea8d4 with the ECO of 5d10527; not signed off; skew 58.7 ps; 1 slew pin over),10.8,0,10.0,0,,,,backend_clock_trace.rst
+backend_clock_trace,5752790,5,4_cts (tree stage run H from whole run 10 placement; wider reach for late branches only; estimated parasitics; skew 70.7 ps; stopped in global route; not committed),,,,,,,,backend_clock_trace.rst

@@ -88,8 +88,12 @@ with estimated parasitics), E is the one built here. G, the second attempt, was 
 same placement: its tree left the ECO's clock pass two sinks (the lockup latch of scan chain 15 at
 +44.9 ps and one verifier register at +36.2 ps) and gave 58.7 ps at SS after the ECO, but it took
 123 more hold buffers, 27 ps of setup before the ECO and one slew pin that the ECO could not mend,
-so it was not built as the release. The target on the ECO's clock pass stays open with the figure
-above, after two attempts.
+so it was not built as the release. Run H, the third attempt, gave the wider reach only to
+branches more than 15 ps late. It left fewer branches late at the tree stage than E, but one
+register 48.5 ps late and 70.7 ps of skew, so it was stopped before detailed routing. The target on
+the ECO's clock pass stays open after three attempts, with release 1.1's figure above. The tree
+stage leaves the counters' and the key pipeline's last gates 30 to 45 ps late, and why no earlier
+feed serves them has not been traced.
 
 ## Release notes
 
@@ -135,8 +139,8 @@ class, hold on the port paths, scan flush), each seen to fail on a planted defec
 own-bad`); the hand-off views (`make views`) with their checks (`make views-check`, `make
 views-bad`).
 
-Open: nothing in `signoff/pending`. The release 1.1 target on the ECO's clock pass is not met (see
-above). Weaknesses found and listed: the testbench cannot see a regression of the guard against a
+Open: nothing in `signoff/pending`. The release 1.1 target on the ECO's clock pass is not met after
+three attempts (see above). Weaknesses found and listed: the testbench cannot see a regression of the guard against a
 held command running twice after a register reset (`tests/README.rst`); one control mutant in
 `fse_egress` survives; hold at FF inside the block is +8.1 ps, where flat timing at the top can
 lose 4 to 6 ps (the port paths keep at least +16.6 ps).
