@@ -139,11 +139,11 @@ class, hold on the port paths, scan flush), each seen to fail on a planted defec
 own-bad`); the hand-off views (`make views`) with their checks (`make views-check`, `make
 views-bad`).
 
-Open: nothing in `signoff/pending`. The release 1.1 target on the ECO's clock pass is not met after
-three attempts (see above). Weaknesses found and listed: the testbench cannot see a regression of the guard against a
-held command running twice after a register reset (`tests/README.rst`); one control mutant in
-`fse_egress` survives; hold at FF inside the block is +8.1 ps, where flat timing at the top can
-lose 4 to 6 ps (the port paths keep at least +16.6 ps).
+Open: nothing in `signoff/pending`. The release 1.1 target on the ECO's clock pass is not met
+after three attempts (see above). Weaknesses found and listed: the testbench cannot see a
+regression of the guard against a held command running twice after a register reset
+(`tests/README.rst`); one control mutant in `fse_egress` survives; hold at FF inside the block is
++8.1 ps, where flat timing at the top can lose 4 to 6 ps (the port paths keep at least +16.6 ps).
 
 ## Use
 
