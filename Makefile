@@ -57,41 +57,51 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl fl
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
-# placement
+# every stage from placement on keeps every spare where it was placed; a database that lost or moved one is set
+# aside and the flow stops
+CHECK_SPARES = $(call MEASURE,spares,spares_$(2),$(basename $(1))) || { mv $(1) $(1).lost_spares; exit 1; }
+
+# placement, with the spare clusters placed after global placement
 $(RESULTS)/3_2_place_iop.odb: $(RESULTS)/2_floorplan.odb
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/3_2_place_iop.odb flow/place.tcl
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/3_2_place_iop.odb flow/place.tcl flow/spares.tcl flow/spare_cells.tcl
 	$(ORFS) do-3_3_place_gp
+	$(call CHECK_SPARES,$@,3_3_place_gp)
 
 place: $(RESULTS)/3_3_place_gp.odb
 
 # scan chains, stitched by location ahead of the placement repair
 $(RESULTS)/3_4_place_resized.odb: $(RESULTS)/3_3_place_gp.odb flow/scan_stitch.tcl flow/clock.mk
 	$(ORFS) do-3_4_place_resized
+	$(call CHECK_SPARES,$@,3_4_place_resized)
 
 $(RESULTS)/3_4_scan.v: $(RESULTS)/3_4_place_resized.odb
 
 $(RESULTS)/3_place.odb: $(RESULTS)/3_4_place_resized.odb
 	$(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call CHECK_SPARES,$@,3_place)
 
 scan: $(RESULTS)/3_place.odb
 
 # clock tree and timing repair
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl flow/repair.tcl flow/scan_order.tcl flow/sdc/func.sdc
 	$(ORFS) do-4_1_cts do-4_cts
+	$(call CHECK_SPARES,$@,4_cts)
 
 cts: $(RESULTS)/4_cts.odb
 
 # routing
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/route.mk flow/route.tcl
 	$(ORFS) do-5_1_grt
+	$(call CHECK_SPARES,$@,5_1_grt)
 
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call CHECK_SPARES,$@,5_route)
 
 grt: $(RESULTS)/5_1_grt.odb
 
@@ -100,6 +110,7 @@ route: $(RESULTS)/5_route.odb
 # final database, netlist and stream-out
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(call CHECK_SPARES,$@,6_final)
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
@@ -125,9 +136,11 @@ $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl flow/sdc/func_s
 	  ECO_SKEW_TARGET_PS=$(ECO_SKEW_TARGET_PS)
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(call CHECK_SPARES,$@,eco_6_1_fill)
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS_ECO) do-6_final.sdc do-6_report
+	$(call CHECK_SPARES,$@,eco_6_final)
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 	$(ORFS_ECO) do-gds
@@ -240,15 +253,21 @@ signoff-own: $(FINAL)/6_final.gds $(VIEWS)/$(DESIGN).v own-bad
 	$(call MEASURE,hold_buffers,hold_buffers,$(FINAL)/6_final)
 	$(call MEASURE,utilization,utilization_place,$(RESULTS)/3_place)
 	$(call MEASURE,utilization,utilization_final,$(FINAL)/6_final)
+	$(call MEASURE,spares,spares_final,$(FINAL)/6_final) MEASURE_OUT=$(OWN)/spares.txt SPARE_AREA_LIMIT=$(SPARE_AREA_LIMIT) \
+	  SPARE_LEAKAGE_LIBS="$(SPARE_LEAKAGE_LIBS)"
 	for mode in func shift; do \
 	  $(call MEASURE,clock_tree,clock_tree_$$mode,$(FINAL)/6_final) MEASURE_SDC=$(CURDIR)/flow/sdc/$$mode.sdc \
 	    MEASURE_SPEF=$(abspath $(FINAL))/6_final.spef MEASURE_OUT=$(OWN)/clock_tree_$$mode.txt; \
 	done
 	tests/scan/flush.sh $(VIEWS)/$(DESIGN).v
 
+# spares at most this share of the standard-cell area on the routed database; their leakage at the typical corner
+SPARE_AREA_LIMIT := 2
+SPARE_LEAKAGE_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LR]VT_TT_nldm_2*.lib*)
+
 # each own measurement on a copy of a database with one defect: the measurement must print FAIL and exit non-zero
 BAD_FROM ?= $(FINAL)/6_final.odb
-BAD_KINDS ?= slvt unplaced crowded port hold
+BAD_KINDS ?= slvt unplaced crowded port hold cluster tie
 LOGS := $(abspath $(BUILD))/logs/asap7/$(DESIGN)/base
 
 own-bad: $(BAD_FROM) tests/own/bad_input.tcl
@@ -257,7 +276,7 @@ own-bad: $(BAD_FROM) tests/own/bad_input.tcl
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/own/bad_input.tcl RUN_LOG_NAME_STEM=bad_input_$$kind \
 	    MEASURE_ODB=$(abspath $<) BAD_KIND=$$kind BAD_ODB=$(OWN)/bad/$$kind.odb; \
 	  case $$kind in slvt) script=vt_share;; unplaced|crowded) script=utilization;; port) script=clock_tree;; \
-	    hold) script=port_hold;; esac; \
+	    hold) script=port_hold;; cluster|tie) script=spares;; esac; \
 	  if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/measure/$$script.tcl RUN_LOG_NAME_STEM=bad_measure_$$kind \
 	      MEASURE_ODB=$(OWN)/bad/$$kind.odb MEASURE_SDC=$(CURDIR)/flow/sdc/func.sdc MEASURE_OUT=$(OWN)/bad/$$kind.txt \
 	      PORT_HOLD_LIMIT_PS=$(PORT_HOLD_LIMIT_PS); then \
@@ -310,12 +329,13 @@ image: $(IMAGE_ODB) flow/unit_map.tcl flow/floorplan_picture.py flow/voltage_map
 	  IMAGE_ODB=$(abspath $(IMAGE_ODB)) UNIT_MAP=$(OWN)/unit_map.tsv
 	$(PYTHON_EXE) flow/floorplan_picture.py --units $(OWN)/unit_map.tsv --out runs/layout.png
 
-# checks on the placed database
+# checks on the placed database, the spare clusters among them
 check-place: $(RESULTS)/3_3_place_gp.odb
 	for mode in func shift; do \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_place_$$mode \
 	    CHECK_ODB=$(abspath $<) CHECK_SDC=$(CURDIR)/flow/sdc/$$mode.sdc; \
 	done
+	$(call MEASURE,spares,spares_check_place,$(basename $<))
 
 check-floorplan: $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(abspath $<)

@@ -387,7 +387,7 @@ Hand-off views
      - each chain's ports, length, domains and elements in shift order with
        their polarity, for the tester program
    * - netlist
-     - final scan-inserted Verilog netlist
+     - final scan-inserted Verilog netlist, with the spare clusters
    * - SPEF
      - parasitics extracted from the final layout
    * - SDC
@@ -408,3 +408,11 @@ abstract macros, so their cells in the GDS carry no real layout, and their
 timing (one typical view, derated by 10%) and power figures are estimates.
 The power grid is defined by the flow's grid script and the two bump maps in
 the sign-off configuration.
+
+The netlist, the GDS and the timing models carry the spare clusters that the
+specification's section on spare cells describes. Their instances are named
+``spare_NNN_M`` (cluster NNN, cell M), and each cluster's tie net
+``spare_NNN_tie``. Every spare input is tied low and every output is open, so
+the spares add leakage and nothing else. The spare flops have their clock pins
+tied off and are on no scan chain, so a top-level check sees them as
+unclocked registers and should list them as such.

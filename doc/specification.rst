@@ -701,6 +701,117 @@ until insertion.
    * - ``scan_en``
      - static: held low in functional mode, held high through a shift
 
+Spare cells
+-----------
+
+The block carries spare cells in its base layers so that a functional fix
+after the base layers are fixed can be made in the metal layers alone. No unit
+gets spares for a known change. Identical clusters sit on a grid over the whole
+standard-cell area, so that a small fix anywhere in the logic finds one near
+the gates it changes.
+
+A cluster holds what a fix of a few gates needs. Two inverters correct a
+polarity and, with an AOI22, make a two-way select. Two NAND2 and two NOR2
+gates qualify a signal and, with the inverters, form any two-input function.
+AND2 and OR2 do the same without the extra inverter on a path that has no
+delay to spare. AOI22 and OAI22 cover the and-or and or-and forms that
+synthesis uses most in this design, and AOI21 or OAI21 with one input left on
+the tie. An XOR2 serves as a bit compare, a parity term or a controlled
+inversion, since the library has no two-way select cell. A BUFx8
+carries a long net. Two scan flops add a pipeline stage, a sticky bit or a
+two-bit state.
+
+.. list-table:: Spare cluster
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Reason for the drive and threshold voltage
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - the design's own register cell, so that a spare register times like
+       its neighbours; its scan pins let a change put it on a chain
+   * - ``INVx1_ASAP7_75t_R``
+     - 2
+     - the design's most used inverter
+   * - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 2 each
+     - the smallest drive that the flow does not bar
+   * - ``AND2x2_ASAP7_75t_R``, ``OR2x2_ASAP7_75t_R``
+     - 1 each
+     - the smallest drive of these cells that the flow does not bar
+   * - ``AOI22x1_ASAP7_75t_R``, ``OAI22x1_ASAP7_75t_R``
+     - 1 each
+     - the smallest drive that the flow does not bar
+   * - ``XOR2x2_ASAP7_75t_R``
+     - 1
+     - narrower than ``XOR2x1`` in this library, and ``XOR2xp5`` is barred
+   * - ``BUFx8_ASAP7_75t_R``
+     - 1
+     - drives 160 fF within the slow corner's 320 ps slew limit
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - ties every input of the cluster low
+
+The gates are RVT, like most of the design's logic. An unused spare only
+leaks, and RVT leaks far less than the faster flavours. A change cannot swap a
+cell's threshold voltage later, so a fix on a path with little slack must use
+the AND2 or OR2 forms or split its logic over two clusters. The register is
+LVT like 8,181 of the design's 8,394 scan flops in release 1.1.
+
+The cells of one cluster abut in four rows, 2.0 um wide and 1.08 um tall, with
+2.01 um2 of cell area. Every input, the flops' ``CLK``, ``D``, ``SI`` and
+``SE`` among them, is tied low by the cluster's own tie cell, and every output
+is left open. The gates, the tie cell and the tie net are ``dont_touch``, so
+that no repair step buffers, resizes or removes them. The flops are not,
+because the tree builder stops on a flop that may not be touched. Their clock
+pins are tied off, so no clock reaches them and they stay off the scan chains.
+
+Clusters are placed after global placement and before legalization, as FIRM
+cells on legal sites, so that legalization moves the logic out of their way.
+Their centres start on a staggered grid: rows 19 um apart and, in each row,
+clusters 38 um apart, shifted by 19 um in alternate rows, which puts every
+point within 19 um (Manhattan) of a grid site. A grid site moves to the
+nearest legal place clear of tap cells, of the port registers (2 um around
+each register behind an input port or ahead of an output port, which must stay
+at their pins) and of other clusters (2 um). The rows already stop at the
+macros' halos. The soft blockages over the macro channels do not keep clusters
+out, since a channel is up to 89 um long and only a cluster inside it reaches
+its far end. Points of the standard-cell area that no cluster then reaches
+within 19 um get a cluster of their own, at the legal site that reaches the
+most of them, and a cluster whose every point another cluster also reaches is
+taken out again. The 1 um left below the 20 um target covers the sampling of
+points, every 1 um along every fourth row.
+
+Every later stage keeps every spare. After each stage the flow checks each
+spare against the record that placement wrote into the database (name, cell,
+location and orientation), each input on its cluster's tie, each output open,
+and the gates ``dont_touch``. The flow stops on the first stage that loses,
+moves, resizes or swaps a spare. The measured counts by type, the reach and the
+spares' share of the area are given in the README.
+
+A metal-only change on the routed database follows these rules.
+
+- Only M1 to M7 and the vias V1 to V6 outside the cells may change. The power
+  grid on M8 and M9, every cell's own layout and every layer below M1 stay as
+  they are.
+- No cell is added, removed, moved, resized or swapped to another threshold
+  voltage, fillers and decaps included.
+- A spare that the change takes has its used inputs cut from the tie net and
+  joined to the change's nets, and its output joined to its loads. Unused
+  inputs stay on the tie. The change lists the spares it takes, and the spare
+  check then expects exactly those to differ from the record.
+- A spare flop joins the clock tree by a new connection from its ``CLK`` to
+  the leaf net that clocks the registers beside the fix, taken from the same
+  clock and the same clock gate, and the nearest such leaf. Its arrival then
+  differs from theirs only by the new wire. Its hold at the fast corner is met
+  with spare buffers or inverter pairs as delay, since no hold buffer can be
+  added. Its ``SE`` and ``SI`` stay tied, which leaves the new register off
+  the chains and is listed as a scan coverage loss, unless the change also
+  moves it onto a chain by metal.
+- The changed database is signed off with the same limits as the release.
+
 Verification
 ------------
 

@@ -42,12 +42,18 @@ if {[file tail $sdc] ne "shift.sdc"} {
   set report {}
   set findings 0
   set unstitched 0
+  set spare_pins 0
   foreach line [split [sta::redirect_string_end] "\n"] {
     set line [string trim $line]
     if {$line eq ""} continue
     # scan inputs wait for the chains, which are stitched after placement
     if {[dict exists $open_scan_inputs $line]} {
       incr unstitched
+      continue
+    }
+    # spare flops have their clock pins tied off until a change takes one, so their pins are unclocked
+    if {[string match spare_* $line]} {
+      incr spare_pins
       continue
     }
     if {[string match "Warning: There are *" $line]} {
@@ -65,6 +71,7 @@ if {[file tail $sdc] ne "shift.sdc"} {
     lappend report $line
   }
   puts "check_setup: $unstitched unstitched scan inputs left out"
+  puts "check_setup: $spare_pins pins of spare flops left out"
   if {$findings} {
     fail "[file tail $sdc]: check_setup\n[join $report \n]"
   }

@@ -30,6 +30,7 @@ BIN = 3
 LEGEND_ROW = 15
 LEGEND_COLUMNS = 4
 SWATCH = 9
+SPARE = 4
 
 # share of a bin and its eight neighbours that cells must cover for the bin to be shaded
 FILLED = 0.2
@@ -61,7 +62,7 @@ def macro_label(name):
 
 
 def read_map(path):
-    die, macros, cells = None, [], []
+    die, macros, cells, spares = None, [], [], {}
     with open(path) as stream:
         for row in csv.DictReader(stream, delimiter="\t"):
             try:
@@ -72,11 +73,15 @@ def read_map(path):
                 die = box
             elif row["kind"] == "macro":
                 macros.append((row["name"], row["unit"], box))
+            elif row["unit"] == "spare":
+                cluster = "_".join(row["name"].split("_")[:2])
+                x0, y0, x1, y1 = spares.get(cluster, box)
+                spares[cluster] = (min(x0, box[0]), min(y0, box[1]), max(x1, box[2]), max(y1, box[3]))
             else:
                 cells.append((row["unit"], box))
     if die is None or not cells:
         sys.exit(f"FAIL: {path} has no die or no cells")
-    return die, macros, cells
+    return die, macros, cells, spares
 
 
 class Picture:
@@ -177,13 +182,13 @@ def main():
     parser.add_argument("--width", type=int, default=600)
     args = parser.parse_args()
 
-    die, macros, cells = read_map(args.units)
+    die, macros, cells, spares = read_map(args.units)
     colours = {unit: colour for unit, _, colour in UNITS}
     for unit in {unit for unit, _ in cells} | {unit for _, unit, _ in macros}:
         if unit not in colours:
             sys.exit(f"FAIL: unit '{unit}' has no colour")
 
-    picture = Picture(die, args.width, math.ceil(len(UNITS) / LEGEND_COLUMNS))
+    picture = Picture(die, args.width, math.ceil((len(UNITS) + 1) / LEGEND_COLUMNS))
     outline = db.Region(picture.box(*die))
     for unit, region in shade(picture, cells).items():
         picture.paint(tint(colours[unit], CELL_TINT), region.merged() & outline)
@@ -191,6 +196,13 @@ def main():
     for _, unit, box in macros:
         picture.paint(colours[unit], db.Region(picture.box(*box)))
     picture.paint(INK, outline - outline.sized(-PIXEL))
+
+    # each spare cluster as a square of SPARE pixels on its centre
+    for x0, y0, x1, y1 in spares.values():
+        x, y = picture.point((x0 + x1) / 2, (y0 + y1) / 2)
+        square = db.Box(round(x - SPARE / 2) * PIXEL, round(y - SPARE / 2) * PIXEL,
+                        round(x + SPARE / 2) * PIXEL, round(y + SPARE / 2) * PIXEL)
+        picture.paint(INK, db.Region(square))
     for name, _, box in macros:
         label = macro_label(name)
         left, bottom = picture.point(box[0], box[1])
@@ -208,9 +220,17 @@ def main():
             swatch = db.Box((x + step) * PIXEL, y * PIXEL, (x + step + SWATCH) * PIXEL, (y + SWATCH) * PIXEL)
             picture.paint(shade_colour, db.Region(swatch))
         picture.text(INK, text, x + 2 * SWATCH + 5, y + 1)
+    if spares:
+        index = len(UNITS)
+        x = MARGIN + (index % LEGEND_COLUMNS) * column_width
+        y = die_bottom - LEGEND_GAP - (index // LEGEND_COLUMNS) * LEGEND_ROW - SWATCH
+        square = db.Box((x + SWATCH // 2) * PIXEL, (y + 2) * PIXEL, (x + SWATCH // 2 + SPARE) * PIXEL, (y + 2 + SPARE) * PIXEL)
+        picture.paint(INK, db.Region(square))
+        picture.text(INK, "spare cluster", x + 2 * SWATCH + 5, y + 1)
 
     picture.save(args.out)
-    print(f"{args.out}: {picture.width} x {picture.height} pixels, {len(cells)} cells, {len(macros)} macros")
+    print(f"{args.out}: {picture.width} x {picture.height} pixels, {len(cells)} cells, {len(macros)} macros, "
+          f"{len(spares)} spare clusters")
 
 
 if __name__ == "__main__":

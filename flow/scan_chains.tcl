@@ -16,8 +16,9 @@ proc master {inst} {
   [$inst getMaster] getName
 }
 
+# spare flops are off the chains
 proc is_flop {inst} {
-  string match SDFH* [master $inst]
+  expr {[string match SDFH* [master $inst]] && ![string match spare_* [$inst getName]]}
 }
 
 proc is_latch {inst} {

@@ -12,8 +12,8 @@ proc scan_net_driver {net} {
 }
 
 proc scan_is_element {inst} {
-  expr {[string match SDFH* [[$inst getMaster] getName]] || [string match scan_lockup_* [$inst getName]] ||
-    [string match scan_in_buffer_* [$inst getName]]}
+  expr {([string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]) ||
+    [string match scan_lockup_* [$inst getName]] || [string match scan_in_buffer_* [$inst getName]]}
 }
 
 # the chain element behind a scan input, through any buffers that repair put on the way
@@ -53,6 +53,7 @@ set next_element {}
 set flops 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]] && ![string match scan_lockup_* [$inst getName]]} continue
+  if {[string match spare_* [$inst getName]]} continue
   set input [expr {[string match SDFH* [[$inst getMaster] getName]] ? "SI" : "D"}]
   set source [scan_source [[$inst findITerm $input] getNet]]
   if {$source eq ""} {

@@ -51,6 +51,8 @@ proc location {inst} {
 set domains {clk_core {} clk_reg {}}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  # spare flops stay off the chains until a change takes one
+  if {[string match spare_* [$inst getName]]} continue
   set root [clock_root [[$inst findITerm CLK] getNet]]
   if {![dict exists $domains $root]} {
     utl::error FLW 960 "scan flop [$inst getName] is clocked from '$root'"

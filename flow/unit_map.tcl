@@ -4,6 +4,7 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 proc named_unit {name} {
   set name [string map {\\ {}} $name]
+  if {[regexp {^spare_\d+_} $name]} { return spare }
   if {[regexp {^u_(ingress|key_pipe)\.} $name]} { return key }
   if {[regexp {^u_egress\.} $name]} { return result }
   if {[regexp {^g_level\[\d+\]\.u_tree_stage\.} $name]} { return tree }

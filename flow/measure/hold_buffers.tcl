@@ -46,7 +46,7 @@ foreach class [lsort [dict keys $classes]] {
 # scan links: hold buffers between a chain element and the next scan input, by whether both share a clock leaf
 set links [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   set net [[$inst findITerm SI] getNet]
   set buffers 0
   while 1 {

@@ -4,6 +4,8 @@
 #   crowded   the core shrunk to three fifths of its height (flow/measure/utilization.tcl)
 #   port      one register's clock pin moved onto the clock port's net (flow/measure/clock_tree.tcl)
 #   hold      the hold buffers between key_data[0] and its register bypassed (flow/measure/port_hold.tcl)
+#   cluster   the first spare cluster removed (flow/measure/spares.tcl)
+#   tie       one spare input cut from its tie net (flow/measure/spares.tcl)
 read_db $::env(MEASURE_ODB)
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -65,6 +67,35 @@ switch $kind {
       }
       if {$next eq ""} break
       set net $next
+    }
+  }
+  cluster {
+    # dont_touch forbids the removal, so it is lifted first
+    set tie_net [$block findNet spare_000_tie]
+    if {$tie_net ne "NULL"} { $tie_net setDoNotTouch 0 }
+    foreach inst [$block getInsts] {
+      if {[string match spare_000_* [$inst getName]]} {
+        $inst setDoNotTouch 0
+        odb::dbInst_destroy $inst
+        incr done
+      }
+    }
+  }
+  tie {
+    set inst [$block findInst spare_000_1]
+    if {$inst ne "NULL"} {
+      foreach iterm [$inst getITerms] {
+        if {!$done && [[$iterm getMTerm] getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+          # dont_touch forbids the cut, so it is lifted around it
+          set net [$iterm getNet]
+          $inst setDoNotTouch 0
+          $net setDoNotTouch 0
+          $iterm disconnect
+          $inst setDoNotTouch 1
+          $net setDoNotTouch 1
+          incr done
+        }
+      }
     }
   }
   default { error "unknown defect $kind" }

@@ -30,7 +30,8 @@ done | perl -0pe 's/\bspecify\b.*?\bendspecify\b//gs' | perl -pe '
   /^endprimitive/ { skip = 0 }
 ' > "$work/cells.v"
 
-flops=$(grep -cE '^ *SDFH' "$netlist")
+# spare flops are off the chains
+flops=$(grep -E '^ *SDFH' "$netlist" | grep -vc ' spare_')
 longest=$(( (flops + 15) / 16 ))
 iverilog -g2012 -o "$work/flush.vvp" -s flush_tb -P flush_tb.FLOPS="$flops" -P flush_tb.LONGEST="$longest" \
   tests/scan/flush_tb.sv "$netlist" models/*.sv "$work/cells.v"
