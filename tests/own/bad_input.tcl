@@ -1,5 +1,5 @@
 # Writes a copy of a database with one defect that an own measurement must reject:
-#   slvt      every standard cell swapped for its SLVT twin (flow/measure/vt_share.tcl)
+#   slvt      every standard cell but the dont_touch spares swapped for its SLVT twin (flow/measure/vt_share.tcl)
 #   unplaced  one standard cell left unplaced (flow/measure/utilization.tcl)
 #   crowded   the core shrunk to three fifths of its height (flow/measure/utilization.tcl)
 #   port      one register's clock pin moved onto the clock port's net (flow/measure/clock_tree.tcl)
@@ -14,6 +14,7 @@ set done 0
 switch $kind {
   slvt {
     foreach inst [$block getInsts] {
+      if {[$inst isDoNotTouch]} continue
       set name [[$inst getMaster] getName]
       if {[regexp {^(.*)_ASAP7_75t_(L|R)$} $name -> base flavour]} {
         set twin [$db findMaster ${base}_ASAP7_75t_SL]
