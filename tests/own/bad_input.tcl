@@ -2,7 +2,7 @@
 #   slvt      every standard cell but the dont_touch spares swapped for its SLVT twin (flow/measure/vt_share.tcl)
 #   unplaced  one standard cell left unplaced (flow/measure/utilization.tcl)
 #   crowded   the core shrunk to three fifths of its height (flow/measure/utilization.tcl)
-#   port      one register's clock pin moved onto the clock port's net (flow/measure/clock_tree.tcl)
+#   port      one register's clock pin, not a spare's, moved onto the clock port's net (flow/measure/clock_tree.tcl)
 #   hold      the hold buffers between key_data[0] and its register bypassed (flow/measure/port_hold.tcl)
 #   cluster   the first spare cluster removed (flow/measure/spares.tcl)
 #   tie       one spare input cut from its tie net (flow/measure/spares.tcl)
@@ -39,7 +39,7 @@ switch $kind {
   port {
     set port_net [[$block findBTerm clk_core] getNet]
     foreach inst [$block getInsts] {
-      if {![string match SDF* [[$inst getMaster] getName]]} continue
+      if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
       set clock [$inst findITerm CLK]
       if {[$clock getNet] eq "NULL" || [$clock getNet] eq $port_net} continue
       $clock disconnect
