@@ -244,6 +244,13 @@ clock-trace:
 	$(call MEASURE,clock_trace,clock_trace,$(FINAL)/6_final) MEASURE_SDC=$(CURDIR)/flow/sdc/func.sdc \
 	  MEASURE_SPEF=$(abspath $(FINAL))/6_final.spef MEASURE_OUT=$(OWN)/clock_trace.txt
 
+# the worst paths of signoff's last whole run, for the run record
+.PHONY: worst-paths
+worst-paths:
+	mkdir -p $(OWN)
+	python3 flow/worst_paths.py --timing build/signoff/$(DESIGN)/timing > $(OWN)/worst_paths.txt
+	grep '^==' $(OWN)/worst_paths.txt
+
 flush: $(VIEWS)/$(DESIGN).v
 	tests/scan/flush.sh $<
 

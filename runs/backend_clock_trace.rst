@@ -515,3 +515,61 @@ Not run or not closed
 * Hold at FF inside the block is +8.1 ps (release 1.0: +10.0 ps). The port paths keep at least
   +16.6 ps, so flat timing at the top keeps its margin there.
 * The key inputs' lead inside the port window was weighed and dropped (runs A and C above).
+
+Release 1.1 against its targets
+-------------------------------
+
+Each figure was measured on the final database of whole run 8 (release 1.0) and whole run 10 (release
+1.1) by the project's own scripts (``make signoff-own``, ``make port-hold``, ``make clock-trace``) or
+by sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.0
+     - Release 1.1
+   * - hold buffers, at most 4,200
+     - 8,380
+     - 3,198 (key delay line 1,100, input ports 833, scan 457, gate inputs 144, SRAM inputs 110, crossings 9 and 251 more shared with gate inputs, 294 in other or shared classes)
+   * - ``clk_core`` skew over every register at SS, at most 70 ps
+     - 114.8 ps
+     - 67.1 ps (60.5 at TT, 56.7 at FF)
+   * - power, power-virus workload at TT, below 71.7 mW
+     - 71.7 mW
+     - 71.3 mW
+   * - clock network power (sign-off's figure)
+     - 4.23 mW
+     - 4.16 mW
+   * - routed standard cells, below 48,971
+     - 48,971
+     - 43,639
+   * - routed utilization, below 57.2%
+     - 57.2%
+     - 56.1%
+   * - the ECO's clock pass finds no register to fix
+     - 1 port register
+     - not met: no port register, but 23 groups of inner registers up to 49.1 ps from the mean (35 clock cells swapped)
+   * - hold at FF from and to the ports, at least +15 ps
+     - +10.2 ps
+     - +16.6 ps from ports, +43.0 ps to ports (func); +18.9 and +47.9 ps (shift)
+   * - setup at SS, func, at least +10 ps
+     - +12.5 ps
+     - +16.7 ps
+   * - hold met at SS and FF, both modes
+     - +27.7 / +10.0 ps
+     - +12.6 / +8.1 ps
+   * - port skew, slew, DRC
+     - met
+     - met
+   * - drop within 2.4% at both maps and every slice map
+     - at most 2.27%
+     - at most 2.27%
+   * - bump currents and grid in the integration notes
+     - 
+     - bump currents renewed; the grid did not change
+
+The ECO's clock pass was widened in release 1.1 to balance every register on the extracted
+database, not only the port registers, and the skew target rests on it. With release 1.0's ECO,
+which moves only port registers, the same flow gives 79.2 ps at SS (whole run 9). The three attempts
+on the clock-pass target (runs E, G and H) are described above.
