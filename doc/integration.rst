@@ -75,7 +75,7 @@ above the slice's south edge:
 At the frozen width of 228.096 um each slice's offset moves by up to 13 um
 from the example's, and lies within 5 um of one of the offsets below.
 Offsets between them have not been run. The ir check was run at every map of
-the example (``make ir-slices``) on the routed database of whole run 10, at
+the example (``make ir-slices``) on the routed database of whole run 11, at
 the power-virus power, against 2.4%:
 
 .. list-table::
@@ -110,18 +110,18 @@ the power-virus power, against 2.4%:
    * - 15
      - VDD
      - slice example
-     - 1.12%
+     - 1.13%
      - 1.65%
    * - 15
      - VSS
      - slice example
      - 1.69%
-     - 1.06%
+     - 1.07%
    * - 35
      - VDD
      - slice example
      - 2.27%
-     - 1.76%
+     - 1.77%
    * - 5
      - VDD
      - slice example
@@ -141,8 +141,8 @@ within the same 3%.
 The drop in these checks starts at ideal sources on the M9 straps under each
 bump's pad.
 
-Each bump's current at 1.25 times the power-virus power (89.2 mW, from
-71.3 mW at TT in whole run 10), from the ir check's segment currents
+Each bump's current at 1.25 times the power-virus power (89.1 mW, from
+71.3 mW at TT in whole run 11), from the ir check's segment currents
 (``make bump-currents``):
 
 .. list-table::
@@ -153,17 +153,17 @@ Each bump's current at 1.25 times the power-virus power (89.2 mW, from
      - VDD bumps (mA)
      - VSS bumps (mA)
    * - nominal
-     - 8.3 at (25, 25), 15.9 at (25, 125), 14.9 at (75, 75), 18.2 at
-       (125, 25), 8.2 at (125, 125), 23.4 at (175, 75), 20.2 at (225, 25),
+     - 8.2 at (25, 25), 15.8 at (25, 125), 14.8 at (75, 75), 18.2 at
+       (125, 25), 8.2 at (125, 125), 23.5 at (175, 75), 20.2 at (225, 25),
        18.3 at (225, 125)
-     - 15.0 at (25, 75), 14.3 at (75, 25), 15.6 at (75, 125), 17.4 at
+     - 14.9 at (25, 75), 14.3 at (75, 25), 15.6 at (75, 125), 17.4 at
        (125, 75), 23.6 at (175, 25), 15.1 at (175, 125), 26.4 at (225, 75)
    * - shifted
-     - 1.7 at (0, 0), 11.7 at (0, 100), 15.4 at (50, 50), 7.7 at (100, 0),
+     - 1.6 at (0, 0), 11.7 at (0, 100), 15.3 at (50, 50), 7.7 at (100, 0),
        15.5 at (100, 100), 20.9 at (150, 50), 21.8 at (200, 0), 32.8 at
        (200, 100)
-     - 5.2 at (0, 50), 5.6 at (50, 0), 24.1 at (50, 100), 19.0 at (100, 50),
-       11.7 at (150, 0), 21.5 at (150, 100), 40.3 at (200, 50)
+     - 5.2 at (0, 50), 5.5 at (50, 0), 24.1 at (50, 100), 18.9 at (100, 50),
+       11.7 at (150, 0), 21.6 at (150, 100), 40.3 at (200, 50)
 
 Each rail carries 127 mA in all at 1.25 times the power. A bump on the
 slice's edge feeds only the straps beneath the part of its pad that lies over

@@ -396,8 +396,9 @@ nearest to it. The RTL timing fix that moved the select into the SRAM-to-flop
 stages (commit 0c903f5) took flat synthesis at five levels from 43,207 to
 36,806 cells, and the frozen RTL gives 36,792. Hold buffers, the clock tree
 and timing repair bring the routed block to 43,639 cells in release 1.1 (whole run
-10), and brought it to 48,971 in release 1.0 (whole run 8). No logic is added to
-reach a size, so the block stays below the estimate.
+10), and brought it to 48,971 in release 1.0 (whole run 8). With the 945 spare
+cells, whole run 11 has 45,137. No logic is added to reach a size, so the block
+stays below the estimate.
 
 Timing budget
 -------------

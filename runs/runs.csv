@@ -28,3 +28,5 @@ backend_clock_trace,63ea8d4,5,6_final (whole run 9b; run 9's routed database wit
 backend_clock_trace,f5e324f,5,6_final (whole run 10; clean clone; release 1.1 at c7503df; SIGNOFF PASS with --release),16.7,0,8.1,0,0,6725,56.1,backend_clock_trace.rst
 backend_clock_trace,63ea8d4,5,6_final (run G; release 1.0 placement; tree stage of 63ea8d4 with the ECO of 5d10527; not signed off; skew 58.7 ps; 1 slew pin over),10.8,0,10.0,0,,,,backend_clock_trace.rst
 backend_clock_trace,5752790,5,4_cts (tree stage run H from whole run 10 placement; wider reach for late branches only; estimated parasitics; skew 70.7 ps; stopped in global route; not committed),,,,,,,,backend_clock_trace.rst
+backend_spares,d835c06,5,5_1_grt (development build from whole run 10's floorplan; 63 spare clusters; zero overflow),25.1,0,10.0,0,,,,backend_spares.rst
+backend_spares,e2c1b7b,5,6_final (whole run 11; clean clone; SIGNOFF FAIL on one slew pin and the views; port hold 13.2 ps; skew 63.2 ps; 3684 hold buffers),14.7,0,10.0,0,0,6908,56.7,backend_spares.rst
