@@ -146,8 +146,13 @@ on a pin that the change had not touched::
 
     [ERROR DRT-1231] Pin g_level\[2\].u_tree_stage.node_out\[58\]$_SDFF_PP0_/SE does not have access point
 
-That stage was not committed. A second attempt, which also reroutes the net of each pin that stops
-the router, was started on the same database and had not finished when this record was written.
+That stage was not committed. A second attempt was meant to reroute the net of each pin that stops
+the router and run it again, but the error that the script catches carries only the message's
+number, not the pin, so it stopped the same way after 36 minutes. A third attempt destroys that
+pin's net (``net9134``) with the two split nets before routing. It passed the point where the
+others stopped, but the router still reported 469, 408 and 404 violations after its first three
+passes (40 minutes), each pass over the whole die, and it had not finished when this record was
+written. Where those violations come from, with only three nets changed, was not traced.
 
 .. list-table:: Whole run 11 against release 1.1 (whole run 10)
    :header-rows: 1
