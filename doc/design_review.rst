@@ -34,7 +34,8 @@ after a run is planted by the sign-off faults check, and that run catches it.
      - Root and control are one-entry core tables, written by command in the
        command's own slot. Table error is sticky in the core and read by
        command.
-     - test=root_swap, routed signoff run for crossings (not yet done)
+     - test=root_swap, crossings check of whole run 10 (release 1.1), routed
+       and signed off
    * - 2. Either-port term
      - The example port list {>= 137 AND <= 139 OR = 8080} hit source 53 with
        destination 40000 when each term took either port, where the standard
@@ -145,8 +146,9 @@ after a run is planted by the sign-off faults check, and that run catches it.
      - minor
      - Channels sized from pin counts and hold buffers. The outline is taken
        from the area after the scan swap, with taps.
-     - floorplan check (53.4% at placement), routed signoff run (not yet
-       done)
+     - floorplan check (53.4% at placement), whole run 10 (release 1.1),
+       routed and signed off, with 3,198 hold buffers and 56.1% utilization
+       after routing
    * - 14. Policer loop in series
      - Select, add, clamp, compare and subtract in series took about 1,000 ps
        at SS with every cell SLVT.

@@ -228,7 +228,9 @@ Clocks
      - core clock
    * - ``clk_reg``
      - 4.0 ns
-     - asynchronous to ``clk_core``, with any phase and frequency offset
+     - asynchronous to ``clk_core``, with any phase and frequency offset,
+       and may stop while no request is outstanding and neither reset is
+       asserted
    * - shift
      - 10 ns
      - both clock ports driven by the tester, in phase
@@ -252,7 +254,8 @@ either of them.
    * - ``rst_core_n``
      - 33 ``clk_core`` cycles and 4 ``clk_reg`` cycles
    * - ``rst_reg_n``
-     - 9 ``clk_reg`` cycles
+     - 9 ``clk_reg`` cycles, and at least 3 ``clk_reg`` plus 24 ``clk_core``
+       cycles
 
 At power-up, both resets are asserted with both clocks running and held for
 their minimum lengths. They may be released in either order, and either can

@@ -116,7 +116,7 @@ Ports
      - 32
      - ``clk_reg``
      - 2.0 ns out
-     - read data, valid with ``reg_ack`` and zero otherwise, from flops
+     - read data, zero except on the acknowledge of a read, from flops
    * - ``scan_en``
      - in
      - 1
@@ -314,7 +314,7 @@ SRAM.
    * - [251]
      - rule valid
    * - [255:252]
-     - reserved
+     - reserved, ignored by matching and returned by a rule read
 
 The action is bits [250:220] (31 bits).
 
@@ -643,8 +643,11 @@ and holds them stable until ``reg_ack``, a one-cycle pulse that carries
 ``reg_req`` low. After its own reset the port takes a request only once it has
 sampled ``reg_req`` low during or after the reset, and the master must drop
 ``reg_req`` while ``rst_reg_n`` is low. A direct register is acknowledged
-within a few ``clk_reg`` cycles, with no fixed count. A COMMAND write is
-acknowledged when the command has completed or been aborted.
+within 2 ``clk_reg`` cycles of ``reg_req`` rising once the port is free. The
+port is free again 4 ``clk_core`` plus 5 ``clk_reg`` cycles after the
+acknowledge of a COMMAND write, and 5 ``clk_reg`` cycles after ``rst_reg_n``
+rises. A COMMAND write is acknowledged when the command has completed or been
+aborted.
 
 .. list-table:: Register map (word addresses)
    :header-rows: 1
@@ -742,9 +745,10 @@ the register reset and by software, never by a core reset.
      - no effect
      - all zero
 
-A read loads all 256 window bits, with unused bits zero. A write other than a
-rule write leaves the window unchanged, and so does an aborted command. Only
-one command is in flight at a time.
+Index bits above those in the Index column are ignored, and a table with no
+entry there ignores the whole index. A read loads all 256 window bits, with
+unused bits zero. A write other than a rule write leaves the window unchanged,
+and so does an aborted command. Only one command is in flight at a time.
 
 A command occupies one pipeline slot and travels the pipeline like a key. Its
 access takes effect at the edge given below, counted from its slot as a key's
@@ -794,8 +798,10 @@ slot falls among keys is set by the clock crossing and is free.
        keys after it use the new. A new k applies to every timestamp taken
        after edge 1 of the slot, which includes keys accepted up to 2L + 4
        cycles before the slot. Timestamps across a change of k are on
-       different scales, so the next update of each entry may refill
-       wrongly.
+       different scales, so the first update of an entry touched before the
+       change refills by either rate << 15, as for an idle entry, or rate ×
+       ((T - last) mod 2^16) with both timestamps as they stand. Later
+       updates are exact.
    * - Tree level write against keys
      - Keys accepted before the slot read the old node and keys after it the
        new.
@@ -824,9 +830,12 @@ slot falls among keys is set by the clock crossing and is free.
        may not have run. A COMMAND written while the core is in reset is
        ended the same way. No command runs twice.
    * - A command against a register reset
-     - The command may have run, and it runs once at most. An acknowledge
-       for it can still appear before the fifth ``clk_reg`` edge after
-       ``rst_reg_n`` falls, and none appears after that.
+     - The command may have run, and it runs once at most. A request that the
+       reset cuts off (a window or COMMAND write, or a command's response
+       into the window) may or may not take effect, and does so by the fifth
+       ``clk_reg`` edge after ``rst_reg_n`` falls. An acknowledge for the
+       command can still appear before that edge, and none appears after
+       it.
    * - Both resets together
      - Each acts as it does alone. Once both have ended and the register side
        sees the core out of reset, the port is idle, the core is in its reset
@@ -855,7 +864,8 @@ core's as seen by the register side.
      - 33 ``clk_core`` cycles and 4 ``clk_reg`` cycles
      - Numazu-FSE Specification, section Resets
    * - ``rst_reg_n``
-     - 9 ``clk_reg`` cycles
+     - 9 ``clk_reg`` cycles, and at least 3 ``clk_reg`` plus 24
+       ``clk_core`` cycles
      - Numazu-FSE Specification, section Resets
 
 .. list-table:: Effect of each reset
@@ -877,7 +887,8 @@ core's as seen by the register side.
      - no effect
    * - ``reg_ack``, ``reg_rdata``
      - a pending command that has not completed ends with ``reg_ack`` and
-       STATUS[0]
+       STATUS[0], within 4 ``clk_core`` plus 5 ``clk_reg`` cycles of the
+       port falling
      - low from the fifth ``clk_reg`` edge after the port falls until a
        request is taken after the reset
    * - keys and a command in the pipeline

@@ -153,15 +153,15 @@ the longer.
      - 21 ``clk_core``
      - 19.8 ns
    * - sum
-     -
+     - 3 ``clk_reg`` + 24 ``clk_core``
      - 34.6 ns
-   * - minimum
+   * - minimum, the larger of 9 ``clk_reg`` and the sum
      - 9 ``clk_reg``
      - 36.0 ns
 
-An acknowledge already raised falls and crosses back within 12.0 + 2.8 + 12.0
-= 26.8 ns, inside the same bound, so both sides of the handshake are idle when
-the register side leaves reset.
+An acknowledge already raised falls and crosses back within 6 ``clk_reg`` +
+3 ``clk_core`` cycles (26.8 ns), inside the same bound at any clock ratio, so
+both sides of the handshake are idle when the register side leaves reset.
 
 Ports
 -----
@@ -494,12 +494,13 @@ they share one pin channel.
    * - Place
      - Macros
    * - north edge, west to east
-     - tree levels 1 to 4 as two facing pairs and level 5 alone with its
-       pins to the west, then counter SRAMs 0 and 1 as a facing pair
+     - tree levels 1 to 4 as two facing pairs, then counter SRAMs 0 and 1 as
+       a facing pair
    * - south edge, middle
-     - the rule SRAMs as two facing pairs, bank A then bank B, flush with the
-       core edge. At 84 um tall they cannot share a column with the north
-       row.
+     - tree level 5 alone with its pins to the east, just west of bank A,
+       then the rule SRAMs as two facing pairs, bank A then bank B, all flush
+       with the core edge. At 84 um tall the rule SRAMs cannot share a column
+       with the north row.
    * - south-east
      - counter SRAMs 2 and 3 as a facing pair
    * - east edge, middle
@@ -596,7 +597,7 @@ eight slices sit at different offsets from the chip's bump array.
    * - M5
      - vertical
      - 0.12
-     - 5.4
+     - 2.7
      - M4 rails of the SRAMs join here
    * - M6
      - horizontal
