@@ -18,7 +18,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	VERILOG_FILES="$(abspath $(RTL))"
 
 .PHONY: all test synth floorplan place scan cts grt route final gds check-place check-floorplan bumps early ci clean
-.PHONY: views eco signoff signoff-shifted signoff-own own-bad ir-map flush image xcheck bumps-slices ir-slices bump-currents ir-map-rails
+.PHONY: views eco signoff signoff-own own-bad ir-map flush image xcheck bump-currents ir-map-rails
+.PHONY: ir-maps ir-bad release-bars bars-bad check-place-bad
 
 all: gds
 
@@ -256,41 +257,72 @@ flush: $(VIEWS)/$(DESIGN).v
 
 signoff-own: $(FINAL)/6_final.gds $(VIEWS)/$(DESIGN).v own-bad
 	mkdir -p $(OWN)
-	$(call MEASURE,vt_share,vt_share,$(FINAL)/6_final)
-	$(call MEASURE,hold_buffers,hold_buffers,$(FINAL)/6_final)
-	$(call MEASURE,utilization,utilization_place,$(RESULTS)/3_place)
-	$(call MEASURE,utilization,utilization_final,$(FINAL)/6_final)
+	$(call MEASURE,vt_share,vt_share,$(FINAL)/6_final) CELL_LIMIT=$(CELL_LIMIT)
+	$(call MEASURE,hold_buffers,hold_buffers,$(FINAL)/6_final) HOLD_BUFFER_LIMIT=$(HOLD_BUFFER_LIMIT)
+	$(call MEASURE,utilization,utilization_place,$(RESULTS)/3_place) UTILIZATION_LIMIT=$(PLACED_UTILIZATION_LIMIT)
+	$(call MEASURE,utilization,utilization_final,$(FINAL)/6_final) UTILIZATION_LIMIT=$(ROUTED_UTILIZATION_LIMIT)
 	$(call MEASURE,spares,spares_final,$(FINAL)/6_final) MEASURE_OUT=$(OWN)/spares.txt SPARE_AREA_LIMIT=$(SPARE_AREA_LIMIT) \
 	  SPARE_LEAKAGE_LIBS="$(SPARE_LEAKAGE_LIBS)"
 	for mode in func shift; do \
 	  $(call MEASURE,clock_tree,clock_tree_$$mode,$(FINAL)/6_final) MEASURE_SDC=$(CURDIR)/flow/sdc/$$mode.sdc \
-	    MEASURE_SPEF=$(abspath $(FINAL))/6_final.spef MEASURE_OUT=$(OWN)/clock_tree_$$mode.txt; \
+	    MEASURE_SPEF=$(abspath $(FINAL))/6_final.spef MEASURE_OUT=$(OWN)/clock_tree_$$mode.txt SKEW_LIMIT_PS=$(SKEW_LIMIT_PS); \
 	done
 	tests/scan/flush.sh $(VIEWS)/$(DESIGN).v
+
+# release bars that the own measurements hold: standard cells below release 1.0's 48,971, clk_core's skew over
+# every register at SS, hold buffers and utilization after routing; the placed ceiling is the plan's 53% and the
+# 10 points that hold buffers, the tree and repair may add
+CELL_LIMIT := 48970
+SKEW_LIMIT_PS := 70
+HOLD_BUFFER_LIMIT := 4200
+PLACED_UTILIZATION_LIMIT := 63
+ROUTED_UTILIZATION_LIMIT := 57.2
 
 # spares at most this share of the standard-cell area on the routed database; their leakage at the typical corner
 SPARE_AREA_LIMIT := 2
 SPARE_LEAKAGE_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LR]VT_TT_nldm_2*.lib*)
 
-# each own measurement on a copy of a database with one defect: the measurement must print FAIL and exit non-zero
+# each own measurement on a copy of a database with one defect, or on the database itself with a release bar set
+# below its figure (the kinds named after a bar): the measurement must print the named FAIL line and exit non-zero.
+# gated reads the shift constraints with the case on the scan_en port, which stops the clock at every gate.
 BAD_FROM ?= $(FINAL)/6_final.odb
-BAD_KINDS ?= slvt unplaced crowded port hold cluster tie
+BAD_KINDS ?= slvt unplaced crowded port hold cluster tie gated cells skew buffers routed
 LOGS := $(abspath $(BUILD))/logs/asap7/$(DESIGN)/base
+BAD_SDC = $(OWN)/bad/shift_port_case.sdc
 
 own-bad: $(BAD_FROM) tests/own/bad_input.tcl
 	mkdir -p $(OWN)/bad
+	{ cat flow/sdc/shift.sdc; echo 'set_case_analysis 1 [get_ports scan_en]'; } > $(BAD_SDC)
 	for kind in $(BAD_KINDS); do \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/own/bad_input.tcl RUN_LOG_NAME_STEM=bad_input_$$kind \
-	    MEASURE_ODB=$(abspath $<) BAD_KIND=$$kind BAD_ODB=$(OWN)/bad/$$kind.odb; \
-	  case $$kind in slvt) script=vt_share;; unplaced|crowded) script=utilization;; port) script=clock_tree;; \
-	    hold) script=port_hold;; cluster|tie) script=spares;; esac; \
-	  if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/measure/$$script.tcl RUN_LOG_NAME_STEM=bad_measure_$$kind \
-	      MEASURE_ODB=$(OWN)/bad/$$kind.odb MEASURE_SDC=$(CURDIR)/flow/sdc/func.sdc MEASURE_OUT=$(OWN)/bad/$$kind.txt \
-	      PORT_HOLD_LIMIT_PS=$(PORT_HOLD_LIMIT_PS); then \
+	  odb=$(abspath $<); sdc=$(CURDIR)/flow/sdc/func.sdc; \
+	  limits="CELL_LIMIT=$(CELL_LIMIT) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) HOLD_BUFFER_LIMIT=$(HOLD_BUFFER_LIMIT)"; \
+	  limits="$$limits UTILIZATION_LIMIT=$(ROUTED_UTILIZATION_LIMIT) PORT_HOLD_LIMIT_PS=$(PORT_HOLD_LIMIT_PS)"; \
+	  case $$kind in \
+	    slvt) script=vt_share; defect='SLVT share';; \
+	    unplaced) script=utilization; defect='not placed';; \
+	    crowded) script=utilization; defect='utilization';; \
+	    port) script=clock_tree; defect='on the clock port';; \
+	    hold) script=port_hold; defect='hold';; \
+	    cluster|tie) script=spares; defect='';; \
+	    gated) script=clock_tree; defect='have no clock in shift_port_case mode'; sdc=$(BAD_SDC);; \
+	    cells) script=vt_share; defect='standard cells, over'; limits="$$limits CELL_LIMIT=1000";; \
+	    skew) script=clock_tree; defect='skew over every register'; limits="$$limits SKEW_LIMIT_PS=10";; \
+	    buffers) script=hold_buffers; defect='hold buffers, over'; limits="$$limits HOLD_BUFFER_LIMIT=100";; \
+	    routed) script=utilization; defect='utilization'; limits="$$limits UTILIZATION_LIMIT=40";; \
+	  esac; \
+	  case $$kind in \
+	    gated|cells|skew|buffers|routed) ;; \
+	    *) $(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/own/bad_input.tcl RUN_LOG_NAME_STEM=bad_input_$$kind \
+	         MEASURE_ODB=$(abspath $<) BAD_KIND=$$kind BAD_ODB=$(OWN)/bad/$$kind.odb; \
+	       odb=$(OWN)/bad/$$kind.odb;; \
+	  esac; \
+	  if env $$limits $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/measure/$$script.tcl RUN_LOG_NAME_STEM=bad_measure_$$kind \
+	      MEASURE_ODB=$$odb MEASURE_SDC=$$sdc MEASURE_OUT=$(OWN)/bad/$$kind.txt; then \
 	    echo "FAIL: $$script passed the $$kind defect"; exit 1; \
 	  fi; \
-	  grep -q '^FAIL: ' $(LOGS)/bad_measure_$$kind.log || { echo "FAIL: $$script stopped on the $$kind defect without a FAIL line"; exit 1; }; \
-	  echo "$$script rejects the $$kind defect: $$(grep -m1 '^FAIL: ' $(LOGS)/bad_measure_$$kind.log)"; \
+	  grep -q "^FAIL: .*$$defect" $(LOGS)/bad_measure_$$kind.log || \
+	    { echo "FAIL: $$script stopped on the $$kind defect without its FAIL line"; exit 1; }; \
+	  echo "$$script rejects the $$kind defect: $$(grep -m1 "^FAIL: .*$$defect" $(LOGS)/bad_measure_$$kind.log)"; \
 	done
 
 # the drop that signoff's ir check wrote, drawn over the die with the macro outlines
@@ -302,14 +334,40 @@ ir-map: $(FINAL)/6_final.odb flow/macros.tcl flow/voltage_map.py
 	python3 flow/voltage_map.py --net VDD=0.7:$(IR_DIR)/VDD.voltage.csv --net VSS=0:$(IR_DIR)/VSS.voltage.csv \
 	  --macros $(OWN)/macros.tsv --out $(IR_MAP)
 
-# sign-off from the sources: the whole run (SIGNOFF_ARGS=--record renews runs/signoff.csv), then the power and drop
-# checks on the shifted bump map
-# checks of the hand-off views, whose models and abstract signoff's rebuilt check compares with the committed ones
+# sign-off from the sources: the own measurements, the hand-off views and their checks, the whole run at the
+# nominal bump map (SIGNOFF_ARGS=--record renews runs/signoff.csv), the release bars on its figures and the drop at
+# every other map; each part keeps its exit status
 signoff: $(FINAL)/6_final.gds signoff-own views
-	status=0; $(MAKE) --no-print-directory views-check || status=$$?; $(MAKE) --no-print-directory views-bad || status=$$?; \
-	  $(MAKE) --no-print-directory port-hold || status=$$?; $(MAKE) --no-print-directory clock-trace || status=$$?; \
-	  signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -D variant=$(VARIANT) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=$$?; \
-	  $(MAKE) --no-print-directory ir-map; exit $$status
+	status=0; \
+	for target in views-check views-bad port-hold clock-trace; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -D variant=$(VARIANT) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory release-bars || status=1; \
+	$(MAKE) --no-print-directory ir-maps || status=1; \
+	$(MAKE) --no-print-directory ir-map; \
+	$(MAKE) --no-print-directory ir-map IR_DIR=build/signoff/$(DESIGN).shifted/ir IR_MAP=runs/ir_map_shifted.png; \
+	exit $$status
+
+# release bars on the whole run's figures: setup at SS in the functional mode and power on the power-virus workload
+SETUP_BAR_PS := 10
+POWER_BAR_MW := 71.7
+RELEASE_BARS = python3 flow/release_bars.py --setup-ps $(SETUP_BAR_PS) --power-mw $(POWER_BAR_MW)
+release-bars:
+	$(RELEASE_BARS) --report build/signoff/$(DESIGN)/report.json
+
+# the release bars on a copy of the whole run's report with setup 5 ps and power 0.1 mW past their bars
+bars-bad:
+	mkdir -p $(OWN)/bad
+	python3 -c "import json, sys; report = json.load(open(sys.argv[1])); figures = report['figures']; \
+	  figures['setup_slack_func_SS_ns'] = ($(SETUP_BAR_PS) - 5) / 1000; figures['power_mw'] = $(POWER_BAR_MW) + 0.1; \
+	  json.dump(report, open(sys.argv[2], 'w'))" build/signoff/$(DESIGN)/report.json $(OWN)/bad/report.json
+	if $(RELEASE_BARS) --report $(OWN)/bad/report.json > $(OWN)/bad/release_bars.txt; then \
+	  echo "FAIL: the release bars passed setup and power past their bars"; exit 1; \
+	fi
+	grep -q '^FAIL: setup' $(OWN)/bad/release_bars.txt && grep -q '^FAIL: power' $(OWN)/bad/release_bars.txt || \
+	  { echo "FAIL: the release bars did not name both"; exit 1; }
+	grep '^FAIL: ' $(OWN)/bad/release_bars.txt
 
 # one picture per rail at 1.25 times the workload's power, red at the specification's 3% of 0.7 V
 ir-map-rails: $(FINAL)/6_final.odb flow/macros.tcl flow/voltage_map.py
@@ -319,11 +377,6 @@ ir-map-rails: $(FINAL)/6_final.odb flow/macros.tcl flow/voltage_map.py
 	  --scale 1.25 --full-scale 21 --out runs/ir_map_vdd.png
 	python3 flow/voltage_map.py --net VSS=0:$(IR_DIR)/VSS.voltage.csv --macros $(OWN)/macros.tsv \
 	  --scale 1.25 --full-scale 21 --out runs/ir_map_vss.png
-
-signoff-shifted: $(FINAL)/6_final.gds
-	status=0; signoff run signoff/$(DESIGN).toml --only power,ir -D bumps=shifted -D build=$(BUILD) -D variant=$(VARIANT) -j $(NUM_CORES) \
-	  --out build/signoff/$(DESIGN).shifted || status=$$?; \
-	  $(MAKE) --no-print-directory ir-map IR_DIR=build/signoff/$(DESIGN).shifted/ir IR_MAP=runs/ir_map_shifted.png; exit $$status
 
 # klayout's Python module draws the picture
 PYTHON_EXE ?= /opt/eda/bin/python3
@@ -344,35 +397,68 @@ check-place: $(RESULTS)/3_3_place_gp.odb
 	done
 	$(call MEASURE,spares,spares_check_place,$(basename $<))
 
+# the placement check on the shift constraints with the case on the scan_en port, which stops the clock at every
+# gate: it must fail on the registers behind them
+check-place-bad: $(RESULTS)/3_3_place_gp.odb
+	mkdir -p $(OWN)/bad
+	{ cat flow/sdc/shift.sdc; echo 'set_case_analysis 1 [get_ports scan_en]'; } > $(BAD_SDC)
+	if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=bad_check_place \
+	    CHECK_ODB=$(abspath $<) CHECK_SDC=$(BAD_SDC); then \
+	  echo "FAIL: check_place passed the shift constraints with the case on the scan_en port"; exit 1; \
+	fi
+	grep -q '^FAIL: .*register clock pins have no clock' $(LOGS)/bad_check_place.log || \
+	  { echo "FAIL: check_place named no unclocked register"; exit 1; }
+	echo "check_place rejects the case on the scan_en port: $$(grep -m1 -o '^FAIL: .*have no clock' $(LOGS)/bad_check_place.log)"
+
 check-floorplan: $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(abspath $<)
 
-# power sources under the bump pads, at the nominal map and shifted by half a pitch
+# power sources under the bump pads: the nominal map, the map shifted by half a pitch in x and y, and the maps that
+# slices 1 to 7 of a row of eight abutted slices see when slice 0 sees the nominal one
+SLICES := 1 2 3 4 5 6 7
 bumps: $(RESULTS)/2_floorplan.odb flow/bumps.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/bumps.tcl RUN_LOG_NAME_STEM=bumps_nominal \
 	  BUMP_ODB=$(abspath $<) BUMP_OFFSET=25 BUMP_FILE=$(CURDIR)/signoff/bumps_nominal.toml
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/bumps.tcl RUN_LOG_NAME_STEM=bumps_shifted \
 	  BUMP_ODB=$(abspath $<) BUMP_OFFSET=50 BUMP_FILE=$(CURDIR)/signoff/bumps_shifted.toml
-
-# the maps that eight abutted slices see in the integration notes' example: the first column's x offset and the
-# supply of its bump at y = 25 um
-SLICE_MAPS := 25:VSS 45:VSS 45:VDD 15:VSS 15:VDD 35:VDD 5:VDD
-bumps-slices: $(RESULTS)/2_floorplan.odb flow/bumps.tcl
-	for map in $(SLICE_MAPS); do \
-	  offset=$${map%:*}; net=$${map#*:}; \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/bumps.tcl RUN_LOG_NAME_STEM=bumps_x$${offset}_$$net BUMP_ODB=$(abspath $<) \
-	    BUMP_OFFSET=25 BUMP_OFFSET_X=$$offset BUMP_FIRST_NET=$$net \
-	    BUMP_FILE=$(CURDIR)/signoff/bumps_x$${offset}_$$(echo $$net | tr A-Z a-z).toml; \
+	for slice in $(SLICES); do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/bumps.tcl RUN_LOG_NAME_STEM=bumps_slice$$slice BUMP_ODB=$(abspath $<) \
+	    BUMP_OFFSET=25 BUMP_SLICE=$$slice BUMP_FILE=$(CURDIR)/signoff/bumps_slice$$slice.toml; \
 	done
 
-# the power and drop checks at each slice's map, on the final layout
-ir-slices: $(FINAL)/6_final.gds
-	for map in $(SLICE_MAPS); do \
-	  name=x$${map%:*}_$$(echo $${map#*:} | tr A-Z a-z); \
-	  signoff run signoff/$(DESIGN).toml --only power,ir -D bumps=$$name -D build=$(BUILD) -D variant=$(VARIANT) \
-	    -j $(NUM_CORES) --out build/signoff/$(DESIGN).$$name | grep -E '^(PASS|FAIL|OPEN) +ir|fail drop|pass drop' || true; \
-	  python3 -c "import json,sys; d=json.load(open(sys.argv[1])); print(sys.argv[2], *(i['name'] + ' ' + i['text'].split(' (')[0] for i in d['checks']['ir']['items']))" \
-	    build/signoff/$(DESIGN).$$name/report.json $$name; \
+# the power and drop checks at every map but the nominal one, which the whole run checks, on the final layout;
+# each map's run keeps its verdict, and the target fails when any map fails
+IR_MAPS ?= shifted $(addprefix slice,$(SLICES))
+IR_OUT ?= build/signoff
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+ir-maps: $(FINAL)/6_final.gds
+	mkdir -p $(IR_OUT)
+	status=0; \
+	for map in $(IR_MAPS); do \
+	  out=$(IR_OUT)/$(DESIGN).$$map; \
+	  if signoff run $(SIGNOFF_CONFIG) --only power,ir -D bumps=$$map -D build=$(BUILD) -D variant=$(VARIANT) \
+	      -j $(NUM_CORES) --out $$out > $$out.log 2>&1; then verdict=pass; else verdict=FAIL; status=1; fi; \
+	  echo "$$verdict: drop at the $$map map, $$(tail -n 1 $$out.log)"; \
+	  sed -n -E 's/^ *(pass|fail|FAIL|PASS) +(drop|ir).*/  &/p' $$out.log; \
+	done; \
+	exit $$status
+
+# the drop gate on a scratch configuration whose limits copy holds a drop limit below every map's drop: the run at
+# each map named here must fail
+IR_BAD_MAPS := nominal shifted slice1
+IR_BAD = $(OWN)/bad/ir
+ir-bad: $(FINAL)/6_final.gds
+	mkdir -p $(IR_BAD)
+	sed 's/^ir_drop_pct = .*/ir_drop_pct = 1.0/' signoff/$(DESIGN).limits.toml > $(IR_BAD)/$(DESIGN).limits.toml
+	sed 's|"signoff/$(DESIGN).limits.toml"|"$(IR_BAD)/$(DESIGN).limits.toml"|' signoff/$(DESIGN).toml > $(IR_BAD)/$(DESIGN).toml
+	grep -q '$(IR_BAD)/$(DESIGN).limits.toml' $(IR_BAD)/$(DESIGN).toml
+	if $(MAKE) --no-print-directory ir-maps SIGNOFF_CONFIG=$(IR_BAD)/$(DESIGN).toml IR_MAPS="$(IR_BAD_MAPS)" \
+	    IR_OUT=$(IR_BAD) > $(IR_BAD)/ir-maps.log 2>&1; then \
+	  echo "FAIL: the drop gate passed a drop limit of 1.0%"; exit 1; \
+	fi
+	for map in $(IR_BAD_MAPS); do \
+	  grep -q "^FAIL: drop at the $$map map" $(IR_BAD)/ir-maps.log || { echo "FAIL: the $$map map passed a limit of 1.0%"; exit 1; }; \
+	  echo "the drop gate rejects a limit of 1.0% at the $$map map: $$(grep -m1 "^FAIL: drop at the $$map map" $(IR_BAD)/ir-maps.log)"; \
 	done
 
 # each bump's current at 1.25 times the workload's power, from the drop run at a bump map
@@ -386,7 +472,7 @@ bump-currents:
 early: $(RESULTS)/3_3_place_gp.odb
 	signoff run signoff/$(DESIGN).toml --early $<
 
-ci: test place check-place early check-floorplan
+ci: test place check-place check-place-bad early check-floorplan
 
 clean:
 	rm -rf $(BUILD)

@@ -701,7 +701,15 @@ until insertion.
    * - ``scan_out``
      - output delay 4.0 ns max, 0.0 min, against the 10 ns shift clock
    * - ``scan_en``
-     - static: held low in functional mode, held high through a shift
+     - held low in functional mode and high through a shift, and timed in
+       shift to the clock gates' test enables with input delay 4.0 ns max,
+       0.0 min
+
+The shift-mode constraints hold the scan registers' SE pins high, not the
+``scan_en`` port. A clock gate whose test enable is held at 1 passes no rising
+clock edge in OpenSTA, because the library conditions the gate's clock arc on
+its enables, although the gate is open through a shift. With the port free,
+every register and the lockup latch are clocked and timed in shift mode.
 
 Spare cells
 -----------

@@ -7,12 +7,17 @@ set pitch 50.0
 set pad 16.0
 set first_x [expr {double($::env(BUMP_OFFSET))}]
 set first_y $first_x
-if {[info exists ::env(BUMP_OFFSET_X)]} { set first_x [expr {double($::env(BUMP_OFFSET_X))}] }
-# the bump at the first offsets is VDD, or VSS where a slice sits an odd number of columns along the array
 set first_net VDD
-if {[info exists ::env(BUMP_FIRST_NET)]} { set first_net $::env(BUMP_FIRST_NET) }
-if {$first_net ni {VDD VSS}} {
-  utl::error FLW 951 "BUMP_FIRST_NET is '$first_net', not VDD or VSS"
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+
+# Slice N of a row of abutted slices whose slice 0 sees the map above: its first bump column is the array's first
+# at or beyond N die widths, and that column's bump on the first row is VSS where the column is odd.
+if {[info exists ::env(BUMP_SLICE)]} {
+  set origin [expr {$::env(BUMP_SLICE) * $die_width}]
+  set column [expr {int(ceil(($origin - $first_x) / $pitch))}]
+  set first_x [expr {$first_x + $column * $pitch - $origin}]
+  set first_net [expr {$column % 2 ? "VSS" : "VDD"}]
 }
 
 # M9 straps of each supply
@@ -30,8 +35,6 @@ foreach net_name {VDD VSS} {
 # bumps alternate VDD and VSS in both directions; each pad feeds the straps of its net beneath it over its whole
 # length, and signoff takes each source point as a square of the strap's width
 set sources {VDD {} VSS {}}
-set die_width [expr {[$die xMax] / double($dbu)}]
-set die_height [expr {[$die yMax] / double($dbu)}]
 # a bump whose pad reaches over the die's edge feeds the straps beneath that part of its pad
 set first_column [expr {int(ceil((-$pad / 2 - $first_x) / $pitch))}]
 set first_row [expr {int(ceil((-$pad / 2 - $first_y) / $pitch))}]
@@ -57,10 +60,11 @@ for {set column $first_column} {$first_x + $column * $pitch - $pad / 2 < $die_wi
 }
 
 set out [open $::env(BUMP_FILE) w]
-puts $out "# written by flow/bumps.tcl from the M9 straps of the floorplan, a $first_net bump at $first_x, $first_y um"
+puts $out [format "# written by flow/bumps.tcl from the M9 straps of the floorplan, a %s bump at %.3f, %.3f um" $first_net $first_x $first_y]
 puts $out "\[power.sources\]"
 foreach net_name {VDD VSS} {
   puts $out "$net_name = \[[join [dict get $sources $net_name] {, }]\]"
 }
 close $out
-utl::info FLW 950 "$first_net bump at $first_x, $first_y um: [llength [dict get $sources VDD]] VDD and [llength [dict get $sources VSS]] VSS source points"
+utl::info FLW 950 [format "%s bump at %.3f, %.3f um: %d VDD and %d VSS source points" $first_net $first_x $first_y \
+  [llength [dict get $sources VDD]] [llength [dict get $sources VSS]]]

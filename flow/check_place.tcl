@@ -28,7 +28,7 @@ foreach query $unmatched {
   fail "[file tail $sdc]: $query matches nothing"
 }
 
-# every endpoint is timed; in shift mode OpenSTA stops the clock at gates whose test enable is held high, so that mode is left to sign-off
+# every endpoint is timed and every register clocked
 set open_scan_inputs {}
 foreach inst [$block getInsts] {
   set scan_input [$inst findITerm SI]
@@ -36,45 +36,56 @@ foreach inst [$block getInsts] {
     dict set open_scan_inputs "[string map {\\ {}} [$inst getName]]/SI" 1
   }
 }
-if {[file tail $sdc] ne "shift.sdc"} {
-  sta::redirect_string_begin
-  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
-  set report {}
-  set findings 0
-  set unstitched 0
-  set spare_pins 0
-  foreach line [split [sta::redirect_string_end] "\n"] {
-    set line [string trim $line]
-    if {$line eq ""} continue
-    # scan inputs wait for the chains, which are stitched after placement
-    if {[dict exists $open_scan_inputs $line]} {
-      incr unstitched
-      continue
-    }
-    # spare flops have their clock pins tied off until a change takes one, so their pins are unclocked
-    if {[string match spare_* $line]} {
-      incr spare_pins
-      continue
-    }
-    if {[string match "Warning: There are *" $line]} {
-      lappend report $line
-      continue
-    }
-    # a synchronizer input that only set_max_delay bounds has a path, though check_setup lists it
+
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+set report {}
+set findings 0
+set unstitched 0
+set spare_pins 0
+foreach line [split [sta::redirect_string_end] "\n"] {
+  set line [string trim $line]
+  if {$line eq ""} continue
+  # scan inputs wait for the chains, which are stitched after placement
+  if {[dict exists $open_scan_inputs $line]} {
+    incr unstitched
+    continue
+  }
+  # spare flops have their clock pins tied off until a change takes one, so their pins are unclocked
+  if {[string match spare_* $line]} {
+    incr spare_pins
+    continue
+  }
+  if {[string match "Warning: There are *" $line]} {
+    lappend report $line
+    continue
+  }
+  # A synchronizer input that only set_max_delay bounds has a path, though check_setup lists it. A line that names
+  # no pin counts as a finding, and past 20 findings the rest are counted without a look.
+  if {$findings < 20} {
     sta::redirect_string_begin
-    report_checks -to [::sdc_get_pins [string map {[ \\[ ] \\]} $line]] -format end
-    if {[regexp {max_delay} [sta::redirect_string_end]]} {
+    set named [expr {![catch {report_checks -to [::sdc_get_pins [string map {[ \\[ ] \\]} $line]] -format end}]}]
+    if {[regexp {max_delay} [sta::redirect_string_end]] && $named} {
       puts "check_setup: $line is bounded by set_max_delay alone"
       continue
     }
-    incr findings
     lappend report $line
   }
-  puts "check_setup: $unstitched unstitched scan inputs left out"
-  puts "check_setup: $spare_pins pins of spare flops left out"
-  if {$findings} {
-    fail "[file tail $sdc]: check_setup\n[join $report \n]"
-  }
+  incr findings
+}
+puts "check_setup: $unstitched unstitched scan inputs left out"
+puts "check_setup: $spare_pins pins of spare flops left out"
+if {$findings} {
+  fail "[file tail $sdc]: check_setup lists $findings pins, among them\n[join $report \n]"
+}
+
+# every register and latch has a capturing clock edge; check_setup -no_clock misses a clock gate that passes only
+# the falling edge
+source [file join [file dirname [info script]] unclocked.tcl]
+set unclocked [unclocked_registers]
+puts "registers: [llength [sta::all_registers -clock_pins]] clock pins, [llength $unclocked] without a clock edge"
+if {[llength $unclocked]} {
+  fail "[file tail $sdc]: [llength $unclocked] register clock pins have no clock, among them [lrange $unclocked 0 4]"
 }
 
 # macros: placed and fixed, inside the core, on the grid, and apart

@@ -497,7 +497,7 @@ global_connect
 
 source [file join [file dirname [info script]] scan_order.tcl]
 
-# scan_en is left free here, so that the scan paths get hold repair; sign-off's modes hold it by case analysis
+# scan_en is left free here, so that the scan paths get hold repair; sign-off holds it at 0 in the functional mode
 unset_case_analysis [get_ports scan_en]
 
 # Every data port is repaired to 10 ps of hold beyond the margin, since flat timing at the top loses 4 to 6 ps

@@ -11,11 +11,6 @@ source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(MEASURE_SDC)
 set mode [file rootname [file tail $::env(MEASURE_SDC)]]
-if {$mode eq "shift"} {
-  # OpenSTA passes no clock through a clock gate whose test enable is held at 1, though the gate is open in shift,
-  # so the case on scan_en is lifted for the measurement
-  unset_case_analysis [get_ports scan_en]
-}
 set_propagated_clock [all_clocks]
 
 if {[info exists ::env(MEASURE_SPEF)] && [file exists $::env(MEASURE_SPEF)]} {
@@ -39,6 +34,14 @@ foreach pin [sta::all_registers -clock_pins] {
   }
 }
 
+# every register and latch has a capturing clock edge in this mode
+source [file join [file dirname [info script]] .. unclocked.tcl]
+set unclocked [unclocked_registers]
+if {[llength $unclocked]} {
+  puts "FAIL: [llength $unclocked] register clock pins have no clock in $mode mode: [lrange $unclocked 0 4]"
+  incr failures
+}
+
 set registers [::clock_arrival::latencies [::clock_arrival::macros]]
 set srams {}
 foreach inst [$block getInsts] {
@@ -51,6 +54,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# the release bar on clk_core's skew over every register at SS
+set skew_limit $::env(SKEW_LIMIT_PS)
 
 set out [open $::env(MEASURE_OUT) w]
 set header [format "%-6s %-8s %-9s %9s %9s %9s %9s %9s %9s" mode corner clock registers min_ps mean_ps max_ps skew_ps sram_ps]
@@ -82,6 +88,11 @@ foreach clock {clk_core clk_reg} {
     set line [format "%-6s %-8s %-9s %9d %9.1f %9.1f %9.1f %9.1f %9.1f" $mode $corner $clock [llength $times] $low $mean $high [expr {$high - $low}] $offset]
     puts $line
     puts $out $line
+    if {$clock eq "clk_core" && $corner eq "slow" && $high - $low > $skew_limit} {
+      puts [format "FAIL: clk_core skew over every register is %.1f ps at SS in %s mode, over %.1f ps" \
+        [expr {$high - $low}] $mode $skew_limit]
+      incr failures
+    }
   }
 }
 close $out

@@ -38,6 +38,11 @@ if {!$total} {
   exit 1
 }
 puts [format "hold buffers %d of %d instances" $total [llength [[ord::get_db_block] getInsts]]]
+# the release bar on the hold buffers' count
+set over [expr {$total > $::env(HOLD_BUFFER_LIMIT)}]
+if {$over} {
+  puts "FAIL: $total hold buffers, over $::env(HOLD_BUFFER_LIMIT)"
+}
 foreach class [lsort [dict keys $classes]] {
   set count [dict get $classes $class]
   puts [format "%-60s %6d %5.1f%%" $class $count [expr {100.0 * $count / $total}]]
@@ -73,3 +78,6 @@ foreach relation [lsort [dict keys $links]] {
   puts [format "scan links %-28s %5d links, %5d hold buffers, %.2f a link" $relation [llength $counts] $sum \
     [expr {double($sum) / [llength $counts]}]]
 }
+
+if {$over} { exit 1 }
+puts "hold_buffers: pass"

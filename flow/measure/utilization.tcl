@@ -1,7 +1,6 @@
 read_db $::env(MEASURE_ODB)
 
-# the plan's 53% and the 10 points that hold buffers, the tree and repair may add
-set ceiling 63.0
+set ceiling $::env(UTILIZATION_LIMIT)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -26,7 +25,7 @@ if {$unplaced} {
   exit 1
 }
 if {$utilization > $ceiling} {
-  puts [format "FAIL: utilization %.1f%% is over %.0f%%" $utilization $ceiling]
+  puts [format "FAIL: utilization %.1f%% is over %.1f%%" $utilization $ceiling]
   exit 1
 }
 puts "utilization: pass"

@@ -22,8 +22,16 @@ if {!$cells} {
 
 set share [expr {100.0 * [dict get $flavours SL] / $cells}]
 puts [format "cells %d: LVT %d, RVT %d, SLVT %d (%.1f%%)" $cells [dict get $flavours L] [dict get $flavours R] [dict get $flavours SL] $share]
+set failed 0
 if {$share > $limit} {
   puts [format "FAIL: SLVT share %.1f%% is over %.0f%%" $share $limit]
-  exit 1
+  set failed 1
 }
+
+# the release bar on the standard-cell count
+if {$cells > $::env(CELL_LIMIT)} {
+  puts "FAIL: $cells standard cells, over $::env(CELL_LIMIT)"
+  set failed 1
+}
+if {$failed} { exit 1 }
 puts "vt_share: pass"

@@ -1,7 +1,7 @@
-# Scan ports in the functional mode, read after func.sdc. scan_en is held low there, so scan_in reaches only the
-# scan inputs of the chains' first registers, which the case analysis leaves untimed, and each scan_out follows
-# its chain's last register. Each port takes the budgets of the functional ports of its chain's domain: chains 0
-# to 14 end in the core domain and chain 15 in the register domain.
+# Scan ports in the functional mode, read after func.sdc. Each scan_in reaches only the scan input of its chain's
+# first register, which keeps its setup and hold checks with scan_en held low, and each scan_out follows its
+# chain's last register. Each port takes the budgets of the functional ports of its chain's domain: chains 0 to 14
+# end in the core domain and chain 15 in the register domain.
 set scan_core [at_mean_arrival clk_core]
 set scan_reg [at_mean_arrival clk_reg]
 set_input_delay {*}$scan_core -max 380 [get_ports {scan_in[*]}]

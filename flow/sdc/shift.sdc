@@ -20,8 +20,12 @@ set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram_256x128 */fakeregfile_
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
-# scan_en is held high for the whole shift, so only the chains are timed through the scan muxes
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is held high for the whole shift. The case sits on the scan registers' SE pins rather than on the port,
+# because OpenSTA passes no clock through a clock gate whose test enable is held at 1, though the gate is open in
+# shift. The gates' test enables stay free and are timed from the port with the scan budget. Spare flops are left
+# out, since their SE is tied low.
+set scan_registers [get_cells -filter {ref_name =~ SDFH* && name !~ spare_*}]
+set_case_analysis 1 [get_pins -of_objects $scan_registers -filter {lib_pin_name == SE}]
 
 # drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -29,8 +33,8 @@ set_load 10 [all_outputs]
 
 # scan
 set core_arrival [at_mean_arrival clk_core]
-set_input_delay {*}$core_arrival -max 4000 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_arrival -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_arrival -max 4000 [get_ports {scan_in[*] scan_en}]
+set_input_delay {*}$core_arrival -min 0 [get_ports {scan_in[*] scan_en}]
 set_output_delay {*}$core_arrival -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_arrival -min 0 [get_ports {scan_out[*]}]
 
