@@ -426,22 +426,34 @@ bumps: $(RESULTS)/2_floorplan.odb flow/bumps.tcl
 	    BUMP_OFFSET=25 BUMP_SLICE=$$slice BUMP_FILE=$(CURDIR)/signoff/bumps_slice$$slice.toml; \
 	done
 
-# the power and drop checks at every map but the nominal one, which the whole run checks, on the final layout;
-# each map's run keeps its verdict, and the target fails when any map fails
+# the power and drop checks at every map but the nominal one, which the whole run checks, on the final layout.
+# Each map's run writes its verdict beside its log, IR_JOBS run side by side on IR_THREADS threads each, and the
+# target fails when any map fails or leaves no verdict.
 IR_MAPS ?= shifted $(addprefix slice,$(SLICES))
 IR_OUT ?= build/signoff
+IR_JOBS := 2
+IR_THREADS := 4
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
-ir-maps: $(FINAL)/6_final.gds
-	mkdir -p $(IR_OUT)
+IR_RUNS = $(addprefix ir-run-,$(IR_MAPS))
+.PHONY: $(IR_RUNS)
+
+ir-maps:
+	$(MAKE) --no-print-directory -j $(IR_JOBS) $(IR_RUNS)
 	status=0; \
 	for map in $(IR_MAPS); do \
 	  out=$(IR_OUT)/$(DESIGN).$$map; \
-	  if signoff run $(SIGNOFF_CONFIG) --only power,ir -D bumps=$$map -D build=$(BUILD) -D variant=$(VARIANT) \
-	      -j $(NUM_CORES) --out $$out > $$out.log 2>&1; then verdict=pass; else verdict=FAIL; status=1; fi; \
-	  echo "$$verdict: drop at the $$map map, $$(tail -n 1 $$out.log)"; \
+	  cat $$out.verdict; \
+	  grep -q '^pass: ' $$out.verdict || status=1; \
 	  sed -n -E 's/^ *(pass|fail|FAIL|PASS) +(drop|ir).*/  &/p' $$out.log; \
 	done; \
 	exit $$status
+
+$(IR_RUNS): ir-run-%: $(FINAL)/6_final.gds
+	mkdir -p $(IR_OUT)
+	out=$(IR_OUT)/$(DESIGN).$*; rm -f $$out.verdict; \
+	if signoff run $(SIGNOFF_CONFIG) --only power,ir -D bumps=$* -D build=$(BUILD) -D variant=$(VARIANT) \
+	    -j $(IR_THREADS) --out $$out > $$out.log 2>&1; then verdict=pass; else verdict=FAIL; fi; \
+	echo "$$verdict: drop at the $* map, $$(tail -n 1 $$out.log)" > $$out.verdict
 
 # the drop gate on a scratch configuration whose limits copy holds a drop limit below every map's drop: the run at
 # each map named here must fail

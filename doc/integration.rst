@@ -17,127 +17,101 @@ with VDD and VSS alternating, and it feeds M9. The outline is not a multiple
 of the array's repeat, so each slice sees the bumps at its own offset. The
 slice's M8 and M9 mesh is uniform and does not depend on where the bumps fall.
 
-Static drop is signed off at two bump maps:
+Static drop is signed off at the nominal bump map, with a bump 25 um from the
+slice's lower-left corner in x and y, at the map shifted by half a pitch (25 um)
+in x and y, and at the map of each other slice in a row of eight abutted
+slices whose slice 0 sees the nominal map. Each bump's 16 um pad feeds the M9
+straps of its net beneath it over the pad's whole length. A bump on the
+slice's edge feeds the straps under the part of its pad that lies over the
+slice.
 
-* nominal, with a bump 25 um from the slice's lower-left corner in x and y
-* shifted by half a pitch (25 um) in x and y from the nominal map
-
-Each bump's 16 um pad feeds the M9 straps of its net beneath it over the pad's
-whole length. A bump on the slice's edge, as in the shifted map, feeds the
-straps under the part of its pad that lies over the slice.
-
-For example, with eight slices abutted in one row at the planned width of
-230 um and slice 0 at the nominal map, the first bump column lies at these
-distances from each slice's west edge, with a VDD or a VSS bump at 25 um
-above the slice's south edge:
+Slice N's first bump column lies (25 - 228.096 N) mod 50 um from its west
+edge, and that column's bump at 25 um above the south edge is VSS where the
+column is an odd one of the array. The flow's bump script derives each map
+from the frozen outline (``make bumps``), and ``make signoff`` fails when the
+drop at any map is over the limit. Drop at the power-virus power on the routed
+database of whole run 12, against 2.4%:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 30 25 25
+   :widths: 10 18 20 14 14 12 12
 
    * - Slice
      - West edge (um)
      - First bump column (um)
      - Its bump at 25 um
-   * - 0
-     - 0
-     - 25
-     - VDD
-   * - 1
-     - 230
-     - 45
-     - VSS
-   * - 2
-     - 460
-     - 15
-     - VSS
-   * - 3
-     - 690
-     - 35
-     - VDD
-   * - 4
-     - 920
-     - 5
-     - VDD
-   * - 5
-     - 1,150
-     - 25
-     - VSS
-   * - 6
-     - 1,380
-     - 45
-     - VDD
-   * - 7
-     - 1,610
-     - 15
-     - VDD
-
-At the frozen width of 228.096 um each slice's offset moves by up to 13 um
-from the example's, and lies within 5 um of one of the offsets below.
-Offsets between them have not been run. The ir check was run at every map of
-the example (``make ir-slices``) on the routed database of whole run 11, at
-the power-virus power, against 2.4%:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 22 28 14 14
-
-   * - First bump column (um)
-     - Its bump at 25 um
      - Map
      - VDD
      - VSS
-   * - 25
+   * - 0
+     - 0
+     - 25.000
      - VDD
      - nominal
      - 1.17%
      - 1.60%
-   * - 25
+   * - 1
+     - 228.096
+     - 46.904
      - VSS
-     - slice example
+     - slice1
+     - 1.27%
+     - 2.06%
+   * - 2
+     - 456.192
+     - 18.808
+     - VSS
+     - slice2
+     - 1.61%
+     - 1.10%
+   * - 3
+     - 684.288
+     - 40.712
+     - VDD
+     - slice3
+     - 2.14%
      - 1.54%
-     - 1.13%
-   * - 45
+   * - 4
+     - 912.384
+     - 12.616
      - VDD
-     - slice example
-     - 2.13%
-     - 1.34%
-   * - 45
-     - VSS
-     - slice example
-     - 1.42%
-     - 2.13%
-   * - 15
-     - VDD
-     - slice example
-     - 1.13%
-     - 1.65%
-   * - 15
-     - VSS
-     - slice example
-     - 1.69%
-     - 1.07%
-   * - 35
-     - VDD
-     - slice example
-     - 2.27%
-     - 1.77%
+     - slice4
+     - 1.16%
+     - 1.74%
    * - 5
+     - 1,140.480
+     - 34.520
+     - VSS
+     - slice5
+     - 1.63%
+     - 2.37%
+   * - 6
+     - 1,368.576
+     - 6.424
+     - VSS
+     - slice6
+     - 1.85%
+     - 1.13%
+   * - 7
+     - 1,596.672
+     - 28.328
      - VDD
-     - slice example
-     - 1.15%
-     - 1.96%
-   * - 0
+     - slice7
+     - 1.11%
+     - 1.52%
+   * - any
+     - 
+     - 0
      - VDD at 0 um
      - shifted (rows at 0, 50 and 100 um)
      - 1.26%
      - 2.27%
 
 The slice's drop limit is the specification's, 3% of 0.7 V per rail at 1.25
-times the power-virus power. The worst maps above (VSS at the shifted map and VDD at the 35 um column,
-2.27% each) reach 2.84% at 1.25 times, so the chip's own drop above M9
-(package, bumps and any redistribution layer) has 0.16% of the supply left
-within the same 3%.
+times the power-virus power. The worst map above (VSS at slice 5's, 2.37%)
+reaches 2.96% at 1.25 times, so the chip's own drop above M9 (package, bumps
+and any redistribution layer) has 0.04% of the supply left within the same 3%
+at that slice.
 The drop in these checks starts at ideal sources on the M9 straps under each
 bump's pad.
 

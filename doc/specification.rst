@@ -630,8 +630,12 @@ those M7 strap ends are lengthened by 20 nm after the grid is built.
 A bump feeds every M9 strap of its net beneath its pad over the pad's whole
 length, including a pad that reaches over the die's edge from the next slice.
 The drop check takes these as its sources at the nominal bump map, with a bump
-25 um from the lower-left corner in x and y, and the same check must pass with
-the map shifted by half a pitch in x and y.
+25 um from the lower-left corner in x and y. The same check must pass with the
+map shifted by half a pitch in x and y, and at the map of each other slice in
+a row of eight abutted slices whose first sees the nominal map. Slice N's
+first bump column lies at (25 - 228.096 N) mod 50 um from its west edge, and
+that column's bump at 25 um is VSS where the column is an odd one of the
+array.
 
 The power and bump loads are estimated by hand before the grid is built. The
 SRAM figures are the given estimates for an access every cycle.

@@ -16,5 +16,5 @@ numazu_fse,period_ns,0.943
 numazu_fse,power_mw,71.2756
 numazu_fse,setup_slack_ns,0.014718
 numazu_fse,synth_cells,36792
-numazu_fse,timed_endpoints,36520
+numazu_fse,timed_endpoints,36568
 numazu_fse,wire_length_um,598040

@@ -17,44 +17,57 @@ standard cells shaded by the unit that they belong to, and the spare clusters as
 Tree levels 1 to 4 sit as facing pairs on the north edge, level 5 and the rule banks on the south
 edge, the counter pairs in the east corners with the policer between them, the key pipe at the west
 pins and the result registers at the east pins. `runs/ir_map_vdd.png` and `runs/ir_map_vss.png`
-show the static drop at the shifted bump map, the worst one, at 1.25 times the power-virus power,
+show the static drop at slice 5's bump map, the worst for VSS, at 1.25 times the power-virus power,
 red at the specification's 3% of 0.7 V.
 
 ## Targets and results
 
 Release 1.0 is commit b8177e6 (whole run 8). Release 1.1 is commit c7503df: whole run 10 built a
-clean clone of f5e324f in one piece (`make signoff SIGNOFF_ARGS=--record`, `make signoff-shifted`,
-`make ir-slices`), and `signoff run signoff/numazu_fse.toml --release` passed at the release commit
-on the same database. Release 1.2, which adds spare cells, is not released yet: its build, whole
-run 11 (a clean clone of e2c1b7b), misses the slew limit on one pin and the port-hold margin on
-one path, as the status below says. Limits that a release added apply from that release on.
-Figures are sign-off's unless an own script is named (`make signoff-own`, `make port-hold`,
-`make clock-trace`).
+clean clone of f5e324f in one piece, and `signoff run signoff/numazu_fse.toml --release` passed at
+the release commit on the same database. Release 1.2, which adds spare cells, is not released: its
+build misses the slew limit on one pin and the port-hold margin on one path, as the status below
+says. Whole run 12 is the database that main builds. A clean clone of e5bbfc4 was built through the
+timing ECO, pulled to 59a0b2a, whose changes to the flow's inputs before the views are comments
+only, and `make signoff SIGNOFF_ARGS=--record` ran there. Every figure that both runs measured
+repeats whole run 11's, and the figures below are whole run 12's own. Limits that a release added
+apply from that release on. The last column names what fails when a limit is missed: sign-off
+(`signoff`), the testbench in sign-off's bench and gatesim checks, an own measurement of `make
+signoff` (`own`), the release bars on sign-off's figures (`bars`), the drop at the other bump maps
+(`ir-maps`), or nothing.
 
-| Target | Limit | 1.0 | 1.1 | 1.2 (whole run 11) |
-|---|---|---|---|---|
-| throughput | 1,060 M lookups/s | 1,060.4 M/s | 1,060.4 M/s | 1,060.4 M/s |
-| latency | at most 2L + 11 = 21 cycles | 19 cycles | 19 cycles | 19 cycles |
-| cells | about 48,000 (estimate); below 48,971 from 1.1 | 48,971 routed | 43,639 routed | 45,137 routed, 945 of them spares |
-| setup, func, SS / TT / FF | met; at least +10 ps at SS from 1.1 | +12.5 / +167.6 / +241.1 ps | +16.7 / +162.9 / +235.2 ps | +14.7 / +126.0 / +175.5 ps |
-| setup, shift, SS | met | +4.54 ns | +4.66 ns | +4.66 ns |
-| hold, both modes, SS / TT / FF | met | +27.7 / +17.9 / +10.0 ps | +12.6 / +9.5 / +8.1 ps | +19.7 / +13.3 / +10.0 ps |
-| hold at FF on port paths (own) | at least +15 ps from 1.1 | +10.2 ps | +16.6 ps from, +43.0 ps to the ports | **+13.2 ps** from, +44.9 ps to the ports |
-| slew, capacitance, fanout | met | met | met | **1 pin over at SS** (325 ps against 320 ps) |
-| clock slew at TT | at most 60 ps | 35.2 ps | 36.5 ps | 35.6 ps |
-| port skew, `clk_core`, SS | within 47.15 ps of the mean | 41.8 ps | 30.5 ps | 36.8 ps |
-| `clk_core` skew over every register, SS (own) | at most 70 ps from 1.1 | 114.8 ps | 67.1 ps | 63.2 ps |
-| hold buffers (own) | at most 4,200 from 1.1 | 8,380 | 3,198 | 3,684 |
-| the ECO's clock pass finds no register to fix | from 1.1 | 1 port register | not met: 23 groups | not met: 1 group moved, 2 taken back |
-| die | aspect 1.6, 32,500 to 32,535 um2 | 228.096 x 142.560 um | the same | the same |
-| utilization, placed / routed (own) | 53% placed; at most 57.2% routed from 1.1 | 54.1% / 57.2% | 54.1% / 56.1% | 54.5% / 56.7% |
-| SLVT share (own) | at most 32% | 5.4% | 6.3% | 6.0% |
-| static drop, VDD / VSS | 2.4% at the workload's power | nominal 1.17 / 1.60%, shifted 1.25 / 2.27%, slices at most 2.27% | nominal 1.17 / 1.60%, shifted 1.26 / 2.27%, slices at most 2.27% | nominal 1.17 / 1.60%, shifted 1.26 / 2.27%, slices at most 2.27% |
-| DRC, LVS | clean | clean | clean | clean |
-| power, power-virus workload, TT | at most 71.7 mW from 1.1 | 71.7 mW (clock 4.23 mW) | 71.3 mW (clock 4.16 mW) | 71.3 mW (clock 4.06 mW; spares 0.43 uW of leakage) |
-| spare clusters (own) | every point within 20 um of a whole cluster, at most 2% of the cell area | none | none | 63 clusters, 19.65 um at the worst point, 1.84% of 6,908 um2 |
+| Target | Limit | 1.0 | 1.1 | whole run 12 | Fails on a miss |
+|---|---|---|---|---|---|
+| throughput | 1,060 M lookups/s | 1,060.4 M/s | 1,060.4 M/s | 1,060.4 M/s | signoff, testbench |
+| latency | at most 2L + 11 = 21 cycles | 19 cycles | 19 cycles | 19 cycles | signoff, testbench |
+| cells | about 48,000 (estimate); below 48,971 from 1.1 | 48,971 routed | 43,639 routed | 45,137 routed, 945 of them spares | own |
+| setup, func, SS / TT / FF | met; at least +10 ps at SS from 1.1 | +12.5 / +167.6 / +241.1 ps | +16.7 / +162.9 / +235.2 ps | +14.7 / +126.0 / +175.5 ps | signoff; bars |
+| setup, shift, SS | met | +4.54 ns | +4.66 ns | +3.56 ns (`scan_en` to a clock gate's test enable) | signoff |
+| hold, both modes, SS / TT / FF | met | +27.7 / +17.9 / +10.0 ps | +12.6 / +9.5 / +8.1 ps | +19.7 / +13.3 / +10.0 ps | signoff |
+| hold at FF on port paths, both modes | at least +15 ps from 1.1 | +10.2 ps | +16.6 ps from, +43.0 ps to the ports | **+13.2 ps** from, +44.9 ps to the ports | own |
+| slew, capacitance, fanout | met | met | met | **1 pin over at SS** (325 ps against 320 ps) | signoff |
+| a buffer at each switching port | met | not judged | not judged | **`scan_en` meets six scan enables directly** | signoff |
+| clock slew at TT | at most 60 ps | 35.2 ps | 36.5 ps | 35.6 ps | signoff |
+| port skew, `clk_core`, SS | within 47.15 ps of the mean | 41.8 ps | 30.5 ps | 36.8 ps | signoff |
+| every register clocked, both modes | met | not judged | not judged | met (8,534 clock pins at placement) | own, CI |
+| `clk_core` skew over every register, SS | at most 70 ps from 1.1 | 114.8 ps | 67.1 ps | 63.2 ps | own |
+| hold buffers | at most 4,200 from 1.1 | 8,380 | 3,198 | 3,684 | own |
+| the ECO's clock pass finds no register to fix | from 1.1 | 1 port register | not met: 23 groups | not met: 1 group moved, 2 taken back | nothing; recorded only |
+| die | aspect 1.6, 32,500 to 32,535 um2 | 228.096 x 142.560 um | the same | the same | signoff |
+| utilization, placed / routed | 53% placed; at most 57.2% routed from 1.1 | 54.1% / 57.2% | 54.1% / 56.1% | 54.5% / 56.7% | CI (53 +- 1.5% at global placement); own |
+| SLVT share | at most 32% | 5.4% | 6.3% | 6.0% | own |
+| static drop, VDD / VSS | 2.4% at the workload's power, at every map | nominal 1.17 / 1.60%, shifted 1.25 / 2.27% | nominal 1.17 / 1.60%, shifted 1.26 / 2.27%, maps of the 230 um example at most 2.27% | nominal 1.17 / 1.60%, shifted 1.26 / 2.27%, slices 1 to 7 at most 2.14 / 2.37% | signoff; ir-maps |
+| DRC, LVS | clean | clean | clean | clean | signoff |
+| power, power-virus workload, TT | at most 71.7 mW from 1.1 | 71.7 mW (clock 4.23 mW) | 71.3 mW (clock 4.16 mW) | 71.3 mW (clock 4.06 mW; spares 0.43 uW of leakage) | bars |
+| spare clusters | every point within 20 um of a whole cluster, at most 2% of the cell area | none | none | 63 clusters, 19.65 um at the worst point, 1.84% of 6,908 um2 | own |
 
-Each of release 1.2's 63 clusters holds two `SDFHx1_ASAP7_75t_L`, two `INVx1_ASAP7_75t_R`, two
+The sign-off of releases 1.0 and 1.1 did not include the corrected checks. Its drop could fail only
+at the nominal map, the shifted map ran beside it, and release 1.1's slice maps, typed from the
+230 um example, could not fail. The project's own shift-mode measurements read the constraint
+that held the `scan_en` port at 1, under which OpenSTA clocks no register behind a clock gate, and
+with the port held no port buffer was judged at `scan_en`. The release bars were recorded and not
+checked. Sign-off itself times the registers behind the gates under either constraint.
+
+Each of the build's 63 clusters holds two `SDFHx1_ASAP7_75t_L`, two `INVx1_ASAP7_75t_R`, two
 `NAND2x1_ASAP7_75t_R`, two `NOR2x1_ASAP7_75t_R` and one each of `AND2x2`, `OR2x2`, `AOI22x1`,
 `OAI22x1`, `XOR2x2`, `BUFx8` and `TIELOx1` (all `_ASAP7_75t_R`): 126 flops, 126 inverters, 126
 NAND2, 126 NOR2, 63 of each other type and 63 tie cells, 945 cells in all. SRAM timing and power
@@ -90,26 +103,28 @@ closed at every corner, the drop within its limit at both bump maps, and the han
 
 ## Status
 
-Release 1.1 (c7503df) is signed off and is the release to hand off. Release 1.2 is not signed off.
-Whole run 11 gave SIGNOFF FAIL on two checks. `rebuilt` failed because the committed views were
-still release 1.1's, and they are now whole run 11's. `electrical` and one own measurement leave
-two items open, both listed in `signoff/pending`:
+Release 1.1 (c7503df) is signed off and is the release to hand off. Main is not signed off. Whole
+run 12 gave SIGNOFF FAIL on `electrical` alone (28 checks passed; lock, frozen, antenna, levels and
+record not applicable), and the release bars, the drop at all nine maps and every own measurement
+but one pass. Three items are open, each listed in `signoff/pending`:
 
 * slew at SS, both modes: `_56525_/B` at 325 ps against 320 ps. Its 141 um wire runs from a
   placement repair buffer that is already SLVT, so no swap mends it. A repeater placed and routed
   by an ECO stopped the detailed router on a pin it had not touched (DRT-1231), and that stage is
   not in the flow.
-* hold at FF on the port paths (own): `scan_in[8]` to a key register's scan input at +13.2 ps
-  against +15 ps.
+* a buffer at each switching port: `scan_en` drives six scan enables in the register domain beside
+  the three buffers of its tree. The flow's port buffering skips an input under case analysis, and
+  the functional constraints hold `scan_en` at 0. With the case moved off the port in shift mode,
+  sign-off judges it.
+* hold at FF on the port paths (own), both modes: `scan_in[8]` to a key register's scan input at
+  +13.2 ps against +15 ps.
 
-Every other sign-off check passes on whole run 11 (27 checks; lock, frozen, antenna, levels and
-record not applicable), with the views committed from that run. The spare targets are met.
-
-Weaknesses found and listed: the testbench cannot see a regression of the guard against a held
-command running twice after a register reset (`tests/README.rst`); one control mutant in
-`fse_egress` survives; the short-tick clamp in `fse_policers` is duplicated; the timing models take
-input setup and hold at zero input slew; the target that the ECO's clock pass finds no register to
-fix is open after three attempts (`runs/backend_clock_trace.rst`).
+The spare targets are met. Weaknesses found and listed: the testbench cannot see a regression of
+the guard against a held command running twice after a register reset (`tests/README.rst`); one
+control mutant in `fse_egress` survives; the short-tick clamp in `fse_policers` is duplicated; the
+timing models take input setup and hold at zero input slew; the target that the ECO's clock pass
+finds no register to fix is open after three attempts (`runs/backend_clock_trace.rst`); the drop
+at slice 5's map is 2.37% against 2.4% on VSS, 2.96% of 0.7 V at 1.25 times the power.
 
 ## Use
 
@@ -123,14 +138,19 @@ also runs the four-state check, the flow through global placement with its check
 check among them), the own measurements on planted defects, and signoff's early checks.
 
 `make signoff` builds everything from a clean checkout on 8 threads (`NUM_CORES`) and runs the own
-measurements, the hand-off views and their checks, and the whole sign-off run
-(`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). Whole run 11 took 109 minutes to the own
-measurements, and whole run 10 took 139 minutes in all. Other targets:
-the flow's stages (`synth`, `floorplan`, `place`, `scan`, `cts`, `grt`, `route`, `gds`, `eco`),
-`views`, `views-check`, `views-bad`, `signoff-shifted` and `ir-slices` (the drop at the other bump
-maps), `check-place`, `check-floorplan`, `own-bad`, `port-hold`, `clock-trace`, `flush`, `xcheck`,
-`worst-paths`, `image`, `ir-map`, `ir-map-rails`, `bumps`, `bumps-slices` and `bump-currents`. The hand-off views
-go to `build/numazu_fse/views`.
+measurements with their planted defects, the hand-off views and their checks, the whole sign-off run
+at the nominal bump map (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), the release bars on its
+figures (`release-bars`), and the power and drop checks at the shifted map and the maps of slices 1
+to 7 (`ir-maps`, two at a time). It fails when any of them fails. Whole run 11 took 109 minutes to
+the own measurements, and whole run 12's `make signoff` took 87 minutes after the flow, with the
+maps run one at a time. Other targets: the flow's stages (`synth`, `floorplan`, `place`, `scan`,
+`cts`, `grt`, `route`, `gds`, `eco`), `views`, `views-check`, `views-bad`, `check-place`, `check-
+place-bad`, `check-floorplan`, `own-bad`, `port-hold`, `clock-trace`, `flush`, `xcheck`, `worst-
+paths`, `image`, `ir-map`, `ir-map-rails`, `bumps` (every map's power sources, from the floorplan)
+and `bump-currents`. Three targets show a gate failing on a planted input and are not part of `make
+signoff`: `ir-bad` (the drop gate at three maps with a scratch limits copy at 1.0%), `bars-bad` (the
+release bars on a copied report) and `check-place-bad` (in CI). The hand-off views go to
+`build/numazu_fse/views`.
 
 | Folder | Contents |
 |---|---|
@@ -142,4 +162,4 @@ go to `build/numazu_fse/views`.
 | `signoff/` | the signoff configuration and the locked limits |
 | `doc/` | specification, interface, review table, integration notes |
 | `runs/` | run table, run records, pictures and the sign-off record |
-| `views/` | the abstract and the timing models of whole run 11, which sign-off compares with the ones `make views` builds |
+| `views/` | the abstract and the timing models of whole run 11, which sign-off compares with the ones `make views` builds (sign-off's rebuilt check passed on whole run 12) |
