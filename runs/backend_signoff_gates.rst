@@ -150,20 +150,25 @@ The port net drives three ``BUFx16f`` of the ``scan_en`` tree and six scan enabl
 domain directly (``u_regs.command[28]``, ``[24]``, ``[11]``, ``u_regs.armed``,
 ``u_cmd_cdc.u_sync_reg_reset.stage[0][1]`` and ``u_cmd_cdc.reg_rst``). The flow's port buffering
 skips an input under case analysis, and the functional constraints hold ``scan_en`` at 0 at that
-stage. The item is listed in ``signoff/pending``.
+stage.
 
-A first ECO moved the six pins onto the nearest buffer's output, removed the fillers, destroyed the
-two nets' wires and ran an incremental global route and the detailed router, on the timing ECO's
-database. The router's first pass over the whole die found violations away from the two nets::
+Two ECO attempts to mend it did not finish. Each moved the six pins onto the nearest buffer's
+output (``load_slew9358``, 1.6 um from their centre), removed the fillers, destroyed the two nets'
+wires and ran an incremental global route and the detailed router. The first ran on the timing
+ECO's database. The router's first pass went over the whole die and found violations away from
+the two nets::
 
+    [INFO FLW-0962] 6 pins move to net9357 (load_slew9358), 1.6 um from their centre
     [INFO DRT-0199]   Number of violations = 424.
     Viol/Layer          M1     M2     M3
     Metal Spacing      146    253      2
 
-It was stopped in the second pass. The count is close to that of the cells that the timing ECO
-swapped to another threshold voltage (160 to RVT, and the clock and slew swaps), which suggests
-that the router objects at the swapped cells' pins, so a second attempt routes the base database
-ahead of the swaps. Its outcome is not part of this record.
+It was stopped in the second pass, at 416. The second ran on the routed database ahead of the timing
+ECO's threshold swaps, in case the swapped cells' pins caused them, and its first pass found the
+same running counts (188 by half the die, 267 by 60%), so the swaps are not the cause. It was
+stopped there, because at about 20 minutes a pass it could not finish with the rebuild and sign-off
+runs inside the session. Why the router finds about 400 spacing faults on a database that it left
+clean was not traced, and the script is not in the flow. The item is listed in ``signoff/pending``.
 
 Release bars
 ------------
