@@ -25,15 +25,14 @@ red at the specification's 3% of 0.7 V.
 Release 1.0 is commit b8177e6 (whole run 8). Release 1.1 is commit c7503df: whole run 10 built a
 clean clone of f5e324f in one piece, and `signoff run signoff/numazu_fse.toml --release` passed at
 the release commit on the same database. Release 1.2, which adds spare cells, is not released: its
-build misses the slew limit on one pin and the port-hold margin on one path, as the status below
-says. Whole run 12 is the database that main builds. A clean clone of e5bbfc4 was built through the
-timing ECO, pulled to 59a0b2a, whose changes to the flow's inputs before the views are comments
-only, and `make signoff SIGNOFF_ARGS=--record` ran there. Every figure that both runs measured
-repeats whole run 11's, and the figures below are whole run 12's own. Limits that a release added
-apply from that release on. The last column names what fails when a limit is missed: sign-off
-(`signoff`), the testbench in sign-off's bench and gatesim checks, an own measurement of `make
-signoff` (`own`), the release bars on sign-off's figures (`bars`), the drop at the other bump maps
-(`ir-maps`), or nothing.
+build misses the limits that the status below lists. Whole run 12 is the database that main builds.
+A clean clone of e5bbfc4 was built through the timing ECO, pulled to 59a0b2a, whose changes to the
+flow's inputs before the views are comments only, and `make signoff SIGNOFF_ARGS=--record` ran
+there. Every figure that both runs measured repeats whole run 11's, and the figures below are whole
+run 12's own. Limits that a release added apply from that release on. The last column names what
+fails when a limit is missed: sign-off (`signoff`), the testbench in sign-off's bench and gatesim
+checks, an own measurement of `make signoff` (`own`), the release bars on sign-off's figures
+(`bars`), the drop at the other bump maps (`ir-maps`), or nothing.
 
 | Target | Limit | 1.0 | 1.1 | whole run 12 | Fails on a miss |
 |---|---|---|---|---|---|
@@ -45,10 +44,10 @@ signoff` (`own`), the release bars on sign-off's figures (`bars`), the drop at t
 | hold, both modes, SS / TT / FF | met | +27.7 / +17.9 / +10.0 ps | +12.6 / +9.5 / +8.1 ps | +19.7 / +13.3 / +10.0 ps | signoff |
 | hold at FF on port paths, both modes | at least +15 ps from 1.1 | +10.2 ps | +16.6 ps from, +43.0 ps to the ports | **+13.2 ps** from, +44.9 ps to the ports | own |
 | slew, capacitance, fanout | met | met | met | **1 pin over at SS** (325 ps against 320 ps) | signoff |
-| a buffer at each switching port | met | not judged | not judged | **`scan_en` meets six scan enables directly** | signoff |
+| a buffer at each switching port | met | met; `scan_en` held, not judged | met; `scan_en` held, not judged | **`scan_en` meets six scan enables directly** | signoff |
 | clock slew at TT | at most 60 ps | 35.2 ps | 36.5 ps | 35.6 ps | signoff |
 | port skew, `clk_core`, SS | within 47.15 ps of the mean | 41.8 ps | 30.5 ps | 36.8 ps | signoff |
-| every register clocked, both modes | met | not judged | not judged | met (8,534 clock pins at placement) | own, CI |
+| every register clocked, both modes | met | no own check | no own check | met (8,534 clock pins at placement) | own, CI |
 | `clk_core` skew over every register, SS | at most 70 ps from 1.1 | 114.8 ps | 67.1 ps | 63.2 ps | own |
 | hold buffers | at most 4,200 from 1.1 | 8,380 | 3,198 | 3,684 | own |
 | the ECO's clock pass finds no register to fix | from 1.1 | 1 port register | not met: 23 groups | not met: 1 group moved, 2 taken back | nothing; recorded only |
@@ -65,7 +64,7 @@ at the nominal map, the shifted map ran beside it, and release 1.1's slice maps,
 230 um example, could not fail. The project's own shift-mode measurements read the constraint
 that held the `scan_en` port at 1, under which OpenSTA clocks no register behind a clock gate, and
 with the port held no port buffer was judged at `scan_en`. The release bars were recorded and not
-checked. Sign-off itself times the registers behind the gates under either constraint.
+checked. Sign-off 1.6d times the registers behind the gates under either constraint.
 
 Each of the build's 63 clusters holds two `SDFHx1_ASAP7_75t_L`, two `INVx1_ASAP7_75t_R`, two
 `NAND2x1_ASAP7_75t_R`, two `NOR2x1_ASAP7_75t_R` and one each of `AND2x2`, `OR2x2`, `AOI22x1`,
