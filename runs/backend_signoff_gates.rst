@@ -167,8 +167,16 @@ It was stopped in the second pass, at 416. The second ran on the routed database
 ECO's threshold swaps, in case the swapped cells' pins caused them, and its first pass found the
 same running counts (188 by half the die, 267 by 60%), so the swaps are not the cause. It was
 stopped there, because at about 20 minutes a pass it could not finish with the rebuild and sign-off
-runs inside the session. Why the router finds about 400 spacing faults on a database that it left
-clean was not traced, and the script is not in the flow. The item is listed in ``signoff/pending``.
+runs inside the session. A third run gave the router the unchanged routed database (fillers removed,
+an empty incremental global route), and its first pass found the same faults, so neither edit causes
+them::
+
+    [INFO DRT-0199]   Number of violations = 399.
+    Viol/Layer          M1     M2
+    Metal Spacing      146    253
+
+Why the router finds 399 spacing faults on a database that it left clean was not traced, and the
+script is not in the flow. The item is listed in ``signoff/pending``.
 
 Release bars
 ------------
