@@ -115,7 +115,8 @@ but one pass. Three items are open, each listed in `signoff/pending`:
   the three buffers of its tree. The flow's port buffering skips an input under case analysis, and
   the functional constraints hold `scan_en` at 0. With the case moved off the port in shift mode,
   sign-off judges it. An ECO that moves the six pins behind a buffer did not finish, because the
-  detailed router found about 400 spacing faults away from the two nets in each whole-die pass.
+  detailed router found about 400 spacing faults away from the two nets in each whole-die pass,
+  the same 399 that it finds on the unchanged routed database.
 * hold at FF on the port paths (own), both modes: `scan_in[8]` to a key register's scan input at
   +13.2 ps against +15 ps.
 
