@@ -175,8 +175,17 @@ them::
     Viol/Layer          M1     M2
     Metal Spacing      146    253
 
-Why the router finds 399 spacing faults on a database that it left clean was not traced, and the
-script is not in the flow. The item is listed in ``signoff/pending``.
+The report of that run (``-drc_report_iter_step 1``) puts every one of the 399 on a net that
+carries one of the clock tree's non-default rules (127 nets, ``CTS_NDR_0`` to ``CTS_NDR_49``), most
+of them against the VDD and VSS rails on M1 and M2 near a pin::
+
+    violation type: Metal Spacing
+        srcs: net:u_key_pipe.g_stage\[3\].stage_clk net:VSS
+        bbox = (31.5540, 73.4490) - (31.5900, 73.4670) on Layer M1
+
+This suggests that the router, run again, holds wires that it routed under those rules to the
+rules' wider spacing where it had let them pass, so an ECO that routes again could take the rules
+off those nets first. That was not run, and the script is not in the flow. The item is listed in ``signoff/pending``.
 
 Release bars
 ------------
