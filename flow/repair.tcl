@@ -504,7 +504,10 @@ unset_case_analysis [get_ports scan_en]
 # against the block alone. The minimum delays move by that much in this session only.
 set core_arrival [at_mean_arrival clk_core]
 set reg_arrival [at_mean_arrival clk_reg]
-set_input_delay {*}$core_arrival -min -10 [get_ports {key_valid key_data[*] key_handle[*] scan_in[*]}]
+set_input_delay {*}$core_arrival -min -10 [get_ports {key_valid key_data[*] key_handle[*]}]
+# scan_in[8] came out 6.8 ps under this estimate once routed in whole runs 11 and 12, the one port path short of the
+# limit, so the scan inputs take 5 ps more
+set_input_delay {*}$core_arrival -min -15 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_arrival -min 10 [get_ports {key_ready res_valid res_data[*] scan_out[*]}]
 set_input_delay {*}$reg_arrival -min -10 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set_output_delay {*}$reg_arrival -min 10 [get_ports {reg_ack reg_rdata[*]}]

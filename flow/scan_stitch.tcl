@@ -198,6 +198,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 close $report
 
+# scan_en gets its pin buffer here, since the port buffering at global placement skips a net under case analysis;
+# every scan enable and clock-gate test enable moves behind it
+set scan_enable_port [$block findBTerm scan_en]
+set scan_enable_net [$scan_enable_port getNet]
+set buffered_enable [odb::dbNet_create $block scan_en_buffered]
+foreach iterm [$scan_enable_net getITerms] {
+  $iterm disconnect
+  $iterm connect $buffered_enable
+}
+set buffer [port_buffer $buffer_master scan_en_buffer $scan_enable_port]
+[$buffer findITerm A] connect $scan_enable_net
+[$buffer findITerm Y] connect $buffered_enable
+
 global_connect
 utl::info FLW 963 "scan: $total flops in $chains chains of $base to [expr {$base + ($extra > 0)}], $latches lockup latches"
 
