@@ -30,4 +30,5 @@ backend_clock_trace,63ea8d4,5,6_final (run G; release 1.0 placement; tree stage 
 backend_clock_trace,5752790,5,4_cts (tree stage run H from whole run 10 placement; wider reach for late branches only; estimated parasitics; skew 70.7 ps; stopped in global route; not committed),,,,,,,,backend_clock_trace.rst
 backend_spares,d835c06,5,5_1_grt (development build from whole run 10's floorplan; 63 spare clusters; zero overflow),25.1,0,10.0,0,,,,backend_spares.rst
 backend_spares,e2c1b7b,5,6_final (whole run 11; clean clone; SIGNOFF FAIL on one slew pin and the views; port hold 13.2 ps; skew 63.2 ps; 3684 hold buffers),14.7,0,10.0,0,0,6908,56.7,backend_spares.rst
-backend_signoff_gates,59a0b2a,5,6_final (whole run 12; clean clone of e5bbfc4 through the ECO, pulled to 59a0b2a; drop at nine maps pass; SIGNOFF FAIL on two slew items and port_buffers at scan_en; port hold 13.2 ps both modes),14.7,0,10.0,0,0,6908,56.7,backend_signoff_gates.rst
+backend_signoff_gates,59a0b2a,5,6_final (whole run 12; clean clone of e5bbfc4 through the ECO and pulled to 59a0b2a; drop at nine maps pass; SIGNOFF FAIL on two slew items and port_buffers at scan_en; port hold 13.2 ps both modes),14.7,0,10.0,0,0,6908,56.7,backend_signoff_gates.rst
+backend_scan_enable,a5b6bd3,5,6_final (whole run 13; whole run 12 checkout pulled to a5b6bd3 and rebuilt from the placement repair; port_buffers and port hold pass; SIGNOFF FAIL on two slew items at 4 pins of one net; skew 83.7 ps over the 70 ps bar),10.5,0,10.0,0,0,6719,56.1,backend_scan_enable.rst
