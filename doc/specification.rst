@@ -397,8 +397,8 @@ stages (commit 0c903f5) took flat synthesis at five levels from 43,207 to
 36,806 cells, and the frozen RTL gives 36,792. Hold buffers, the clock tree
 and timing repair bring the routed block to 43,639 cells in release 1.1 (whole run
 10), and brought it to 48,971 in release 1.0 (whole run 8). With the 945 spare
-cells, whole run 11 has 45,137. No logic is added to reach a size, so the block
-stays below the estimate.
+cells, whole run 11 has 45,137 and whole run 13 has 43,973. No logic is added
+to reach a size, so the block stays below the estimate.
 
 Timing budget
 -------------
@@ -691,7 +691,9 @@ most one change of domain per chain and a lockup latch (``DLLx1``) there. No
 chain ends on a synchronizer's first stage. Clock gates are ``ICGx1`` cells
 behind ``fse_clock_gate``, with SE on ``scan_en``. The flow resizes them to
 ``ICGx4`` ahead of the clock tree, because a 1x gate took 12 to 40 ps to drive
-its branch. The scan ports are declared in the RTL, with the outputs tied low
+its branch. Scan stitching puts a buffer at the ``scan_en`` pin and moves every
+scan enable and test enable behind it. The port buffering at global placement
+cannot, because the functional constraints hold the port low there. The scan ports are declared in the RTL, with the outputs tied low
 until insertion.
 
 .. list-table:: Shift-mode port budgets
