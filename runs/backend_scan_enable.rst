@@ -138,8 +138,10 @@ run 12's pin (``_56525_/B``, net ``net7753``) has a wire of the same length, fro
 routing under-reads the wire's capacitance by a fifth to a quarter, and on ``net7515`` the slew by
 half, so a single buffer driving about 150 um passes repair and fails once extracted.
 
-Not run: repeaters on every wire above about 100 um before global routing
-(``repair_design -max_wire_length``), judged on the extracted slew of the next run.
+Not run: repeaters on long wires before global routing (``repair_design -max_wire_length``), judged
+on the extracted slew and on power and cell count in the next run. On the routed database 663 signal
+nets have a pin box over 100 um in half perimeter and 86 over 140 um (an odb query), so such a limit
+reaches far more nets than the two that failed, and power is 0.5 mW under its bar.
 
 The skew
 --------
@@ -151,11 +153,19 @@ branch, unit, kind, sinks, min, mean and max arrival, gate arrival, buffers abov
     u_key_pipe.g_stage\[13\].u_gate_stage.u_cell u_key_pipe       reg       32    432.9    434.4    438.8    340.0    9-9    2-2
     u_key_pipe.g_stage\[14\].u_gate_stage.u_cell u_key_pipe       reg       32    432.4    434.6    438.4    339.9    9-9    2-2
 
-The tree stage hung these gates on tree nets that reach them at about 339 ps, where the other gates
-with two buffers below them (``u_counters.u_gate_6``, the tree levels' gates) are reached at 272 to
-283 ps. Their registers arrive about 50 ps after the mean of 386.6 ps, and the earliest, on
-``g_level[1]``'s node gate, at 356.1 ps. The tree stage's branch balance ended with its worst branch
-50.6 ps from the mean (42.9 ps in whole run 12). The ECO's clock pass moved 44 groups of late
+The tree stage's branch balance keeps the heads of the pass whose worst branch was smallest, and it
+already listed these gates as late on placement estimates::
+
+    [INFO FLW-0979] heads kept where the worst branch was 50.6 ps from the mean
+    [INFO FLW-0969] u_counters.u_gate_5.u_cell/CLK: 25 registers, +23.9 ps from the mean
+    [INFO FLW-0969] u_key_pipe.g_stage\[13\].u_gate_stage.u_cell/CLK: 32 registers, +22.3 ps from the mean
+    [INFO FLW-0969] u_key_pipe.g_stage\[14\].u_gate_stage.u_cell/CLK: 32 registers, +22.3 ps from the mean
+
+On the extracted database they are about twice as late. Their tree nets reach them at about
+339 ps, where the other gates with two buffers below them (``u_counters.u_gate_6``, the tree
+levels' gates) are reached at 272 to 283 ps. Their registers arrive about 50 ps after the mean of
+386.6 ps, and the earliest, on ``g_level[1]``'s node gate, at 356.1 ps. The balance's best pass had
+its worst branch 50.6 ps from the mean (42.9 ps in whole run 12). The ECO's clock pass moved 44 groups of late
 registers with SLVT swaps and took 5 back, because they cost setup or hold. It began at -25.8 to
 +51.7 ps about the mean and ended at::
 
