@@ -175,6 +175,29 @@ Gated branches that the tree stage leaves late are release 1.1's open target
 (``runs/backend_clock_trace.rst``). With this placement they miss the skew bar, which whole runs 10
 to 12 met (67.1 and 63.2 ps).
 
+Probes on the tree stage's database after the run (short odb and OpenSTA scripts outside the flow,
+placement parasitics) found these causes.
+
+* All three gates hang on ``delaynet_1_clk_core``, with eight more gates: 11 loads on a net 97 um
+  across, 44.8 to 58.3 um from its buffer, which reaches them at 342.5 ps. Earlier inner feeds lie
+  within the balance's reach of each gate (``clkbuf_leaf_6`` 9.8 um from stage 13, ``delaybuf_4``
+  13.8 um from stage 14, ``clkbuf_leaf_7`` 15.4 um from ``u_gate_5``) and reach 328 to 332 ps.
+  With the three gates moved onto them in the probe, their offsets fell from +39.4, +37.9 and
+  +37.8 ps to +10.4, +2.3 and +1.8 ps.
+* The balance moves every head in a pass against one timing snapshot and does not count the load
+  that a head adds to its new feed, so heads gather on one net, slow it, and move off in the next
+  pass, and the worst branch cycles between 50 and 58 ps. The pass that is kept is scored by its
+  single worst head, here ``clkbuf_leaf_16_clk_core_regs`` at +46.6 ps on a net 128 um from its
+  driver, which no pass mends.
+* After the balance, the SRAM clock step hung four SRAM buffers on ``clknet_leaf_8_clk_core``, the
+  net that drives ``delaybuf_1``. Detached in the probe, they took ``delaybuf_1``'s output from
+  342.5 to 322.4 ps. The balance never sees that load, and its report of the late gates comes before
+  it.
+
+Not run: the balance once more after the SRAM step, at most one head onto a feed net in each pass,
+and the kept pass scored on heads that have a better feed in reach. Each can be judged on the tree
+stage's placement estimates, where the three gates should come within about 10 ps of the mean.
+
 The same late root registers give the port skew: ``key_ready``'s register at 433.5 ps against the
 mean, 0.3 ps inside the limit.
 
