@@ -162,80 +162,125 @@ proc head_offsets {head_registers} {
 }
 
 set tolerance 5e-12
-set reach [expr {60 * $dbu}]
-set head_registers {}
-lassign [::clock_arrival::measure clk_core] name pins means
-foreach pin [dict keys $pins] {
-  set head [branch_head [[sta::sta_to_db_pin $pin] getNet]]
-  if {$head ne ""} { dict lappend head_registers $head $pin }
+
+# heads and the registers on their branches
+proc branch_registers {} {
+  lassign [::clock_arrival::measure clk_core] name pins means
+  set head_registers {}
+  foreach pin [dict keys $pins] {
+    set head [branch_head [[sta::sta_to_db_pin $pin] getNet]]
+    if {$head ne ""} { dict lappend head_registers $head $pin }
+  }
+  return $head_registers
 }
 
-# delay from a feed to the head: a wire term that grows with the square of the distance, plus each head's own
-# offset, taken from its measured arrival after a move
-set wire_factor [expr {4e-12 / pow(50.0 * $dbu, 2)}]
-set head_offsets [dict map {head registers} $head_registers { expr {0.0} }]
-set moves {}
-set best_worst ""
-for {set pass 0} {$pass < 8} {incr pass} {
-  lassign [head_offsets $head_registers] mean offsets
-  set worst [tcl::mathfunc::max {*}[lmap {head offset} $offsets { expr {abs($offset)} }]]
+# Each pass moves the heads off the mean, worst first, and at most one head onto any feed net, since heads that
+# gather on one net slow it and leave it again in the next pass. The pass kept is scored only on the heads that a
+# feed could bring nearer the mean, so that a branch that no move mends does not pick it.
+proc balance_heads {head_registers late_only tolerance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {60 * $dbu}]
 
-  # the assignment with the smallest worst offset is kept
-  if {$best_worst eq "" || $worst < $best_worst} {
-    set best_worst $worst
-    set best_assignment [dict map {head registers} $head_registers { $head getNet }]
-  }
-
-  # each moved head's own offset, from where the last pass expected it against where it landed
-  sta::worst_slack_cmd max
-  dict for {head expected} $moves {
-    set arrival [arrival_at [sta::find_pin [head_name $head]] clk_core slow]
-    dict set head_offsets $head [expr {[dict get $head_offsets $head] + $arrival - $expected}]
-  }
-
-  set feeds [dict get [tree_feeds $block slow 1] clk_core]
+  # delay from a feed to the head: a wire term that grows with the square of the distance, plus each head's own
+  # offset, taken from its measured arrival after a move
+  set wire_factor [expr {4e-12 / pow(50.0 * $dbu, 2)}]
+  set head_offsets [dict map {head registers} $head_registers { expr {0.0} }]
   set moves {}
-  dict for {head offset} $offsets {
-    if {abs($offset) <= $tolerance} continue
-    set current [$head getNet]
-    set head_arrival [arrival_at [sta::find_pin [head_name $head]] clk_core slow]
-    set wanted [expr {$head_arrival - $offset}]
-    lassign [$head getAvgXY] found x y
-    set below [downstream_nets [$head getInst]]
+  set moved {}
+  set best_worst ""
+  set best_assignment {}
+  for {set pass 0} {$pass < 8} {incr pass} {
+    lassign [head_offsets $head_registers] mean offsets
+    set assignment [dict map {head registers} $head_registers { $head getNet }]
 
-    # the feed that lands nearest the wanted arrival, the nearest one among those within the tolerance
-    set best ""
-    foreach feed $feeds {
-      lassign $feed net location arrival
-      if {[dict exists $below $net]} continue
-      lassign $location feed_x feed_y
-      set distance [expr {abs($feed_x - $x) + abs($feed_y - $y)}]
-      set expected [expr {$arrival + [dict get $head_offsets $head] + $wire_factor * $distance * $distance}]
-      set candidate [list [expr {$distance > $reach}] [expr {max(abs($expected - $wanted), $tolerance)}] $distance $net $expected]
-      if {$best eq "" || [ranks_before $candidate $best 3]} { set best $candidate }
+    # each moved head's own offset, from where the last pass expected it against where it landed
+    sta::worst_slack_cmd max
+    dict for {head expected} $moves {
+      set arrival [arrival_at [sta::find_pin [head_name $head]] clk_core slow]
+      dict set head_offsets $head [expr {[dict get $head_offsets $head] + $arrival - $expected}]
     }
-    if {$best eq ""} continue
-    lassign $best far miss distance net expected
-    if {$net eq $current || $miss >= abs($offset)} continue
-    $head disconnect
-    $head connect $net
-    dict set moves $head $expected
+
+    set feeds [dict get [tree_feeds $block slow 1] clk_core]
+    set moves {}
+    set taken {}
+    set worst 0.0
+    set ordered [lsort -real -decreasing -index 1 [lmap {head offset} $offsets { list $head [expr {abs($offset)}] }]]
+    foreach entry $ordered {
+      lassign $entry head size
+      set offset [dict get $offsets $head]
+      set current [$head getNet]
+      if {[string match clknet_head_* [$current getName]]} continue
+      if {$size <= $tolerance} {
+        set worst [expr {max($worst, $size)}]
+        continue
+      }
+      set head_arrival [arrival_at [sta::find_pin [head_name $head]] clk_core slow]
+      set wanted [expr {$head_arrival - $offset}]
+      lassign [$head getAvgXY] found x y
+      set below [downstream_nets [$head getInst]]
+
+      # the feed that lands nearest the wanted arrival, the nearest one among those within the tolerance, and the
+      # same among the feeds that no other head has taken in this pass
+      set best ""
+      set free ""
+      foreach feed $feeds {
+        lassign $feed net location arrival
+        if {[dict exists $below $net]} continue
+        lassign $location feed_x feed_y
+        set distance [expr {abs($feed_x - $x) + abs($feed_y - $y)}]
+        set expected [expr {$arrival + [dict get $head_offsets $head] + $wire_factor * $distance * $distance}]
+        set candidate [list [expr {$distance > $reach}] [expr {max(abs($expected - $wanted), $tolerance)}] $distance $net $expected]
+        if {$best eq "" || [ranks_before $candidate $best 3]} { set best $candidate }
+        if {![dict exists $taken $net] && ($free eq "" || [ranks_before $candidate $free 3])} { set free $candidate }
+      }
+      if {$best eq "" || [lindex $best 3] eq $current || [lindex $best 1] >= $size} continue
+      set worst [expr {max($worst, $size)}]
+      if {$free eq "" || ($late_only && $offset < 0 && ![dict exists $moved $head])} continue
+      lassign $free far miss distance net expected
+      if {$net eq $current || $miss >= $size} continue
+      $head disconnect
+      $head connect $net
+      dict set taken $net 1
+      dict set moves $head $expected
+      dict set moved $head 1
+    }
+    utl::info FLW 976 [format "balance pass %d: mean %.1f ps, worst branch that a move could mend %.1f ps from it, %d heads moved" \
+      $pass [expr {$mean * 1e12}] [expr {$worst * 1e12}] [dict size $moves]]
+
+    # the assignment with the smallest worst offset is kept
+    if {$best_worst eq "" || $worst < $best_worst} {
+      set best_worst $worst
+      set best_assignment $assignment
+    }
+    if {![dict size $moves]} break
+    estimate_parasitics -placement
   }
-  utl::info FLW 976 [format "balance pass %d: mean %.1f ps, worst branch %.1f ps from it, %d heads moved" \
-    $pass [expr {$mean * 1e12}] [expr {$worst * 1e12}] [dict size $moves]]
-  if {![dict size $moves]} break
+
+  dict for {head net} $best_assignment {
+    if {[$head getNet] ne $net} {
+      $head disconnect
+      $head connect $net
+    }
+  }
   estimate_parasitics -placement
+  utl::info FLW 979 [format "heads kept where the worst branch that a move could mend was %.1f ps from the mean" \
+    [expr {$best_worst * 1e12}]]
 }
 
-# the best assignment seen
-dict for {head net} $best_assignment {
-  if {[$head getNet] ne $net} {
-    $head disconnect
-    $head connect $net
+# heads still off the mean
+proc report_heads {head_registers tolerance} {
+  lassign [head_offsets $head_registers] mean offsets
+  dict for {head offset} $offsets {
+    if {abs($offset) > 2 * $tolerance} {
+      utl::info FLW 969 [format "%s: %d registers, %+.1f ps from the mean" [head_name $head] \
+        [llength [dict get $head_registers $head]] [expr {$offset * 1e12}]]
+    }
   }
 }
-estimate_parasitics -placement
-utl::info FLW 979 [format "heads kept where the worst branch was %.1f ps from the mean" [expr {$best_worst * 1e12}]]
+
+set head_registers [branch_registers]
+balance_heads $head_registers 0 $tolerance
 
 # a branch still early by more than half a buffer delay gets buffers in front of its head, at the head
 set step 16e-12
@@ -254,41 +299,39 @@ dict for {head offset} $offsets {
   }
 }
 estimate_parasitics -placement
-lassign [head_offsets $head_registers] mean offsets
-dict for {head offset} $offsets {
-  if {abs($offset) > 2 * $tolerance} {
-    utl::info FLW 969 [format "%s: %d registers, %+.1f ps from the mean" [head_name $head] \
-      [llength [dict get $head_registers $head]] [expr {$offset * 1e12}]]
-  }
-}
 utl::info FLW 968 "$delayed buffers ahead of early branches"
+report_heads $head_registers $tolerance
 
 # tree buffers and dummy loads that no longer reach a sink
-set removed 0
-while 1 {
-  set idle {}
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL"} continue
-    set sinks [lmap iterm [$net getITerms] { if {![$iterm isInputSignal] || [string match clkload* [[$iterm getInst] getName]]} continue; set iterm }]
-    if {![llength $sinks] && ![llength [$net getBTerms]]} { lappend idle $inst $net }
-  }
-  if {![llength $idle]} break
-  foreach {inst net} $idle {
-    foreach iterm [$net getITerms] {
-      if {[string match clkload* [[$iterm getInst] getName]]} {
-        odb::dbInst_destroy [$iterm getInst]
-        incr removed
-      }
+proc remove_idle_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  while 1 {
+    set idle {}
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_* [$inst getName]]} continue
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL"} continue
+      set sinks [lmap iterm [$net getITerms] { if {![$iterm isInputSignal] || [string match clkload* [[$iterm getInst] getName]]} continue; set iterm }]
+      if {![llength $sinks] && ![llength [$net getBTerms]]} { lappend idle $inst $net }
     }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    incr removed
+    if {![llength $idle]} break
+    foreach {inst net} $idle {
+      foreach iterm [$net getITerms] {
+        if {[string match clkload* [[$iterm getInst] getName]]} {
+          odb::dbInst_destroy [$iterm getInst]
+          incr removed
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
   }
+  utl::info FLW 977 "$removed tree buffers and dummy loads left without a sink removed"
+  estimate_parasitics -placement
 }
-utl::info FLW 977 "$removed tree buffers and dummy loads left without a sink removed"
-estimate_parasitics -placement
+remove_idle_buffers
 
 # registers that the tree still clocks early: each leaf net whose registers' mean comes a buffer delay or more ahead
 # of the mean at the slow corner gets buffers in front of them, up to three
@@ -495,7 +538,23 @@ dict for {key pin_names} $sram_clocks {
 }
 global_connect
 
+# The SRAM buffers load the tree nets that they hang on. On whole run 13 four of them slowed one feed of eleven
+# clock gates by 20 ps after the balance, so late branches are balanced once more here and the port budgets taken
+# again. Early heads stay, since the buffers ahead of early branches are already in, unless this balance moved them.
+set head_registers [branch_registers]
+balance_heads $head_registers 1 $tolerance
+remove_idle_buffers
+report_heads $head_registers $tolerance
+source $::env(FLOW_SDC)
+estimate_parasitics -placement
+
 source [file join [file dirname [info script]] scan_order.tcl]
+estimate_parasitics -placement
+
+# Global routing read the wire of one buffer driving 141 or 153 um a fifth to a quarter low, and its slew by up to
+# half, so such nets passed repair and failed the slew limit once extracted (whole runs 12 and 13). Wires over
+# 130 um get repeaters, which reaches about 190 nets.
+repair_design -max_wire_length 130 -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 # scan_en is left free here, so that the scan paths get hold repair; sign-off holds it at 0 in the functional mode
 unset_case_analysis [get_ports scan_en]
