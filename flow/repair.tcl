@@ -106,6 +106,22 @@ proc center_of {iterms} {
   list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 }
 
+# A head behind a repeater that clock-net repair put on a long wire is taken at the repeater, with any other head
+# behind it, so that the balance can move the repeater. On the placement of whole runs 13 and 14 the ungated head
+# of the command synchronizers hung 129 um from such a repeater, and from every feed within reach, about 56 ps
+# after the mean.
+proc chain_top {head} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver ""
+    foreach iterm [[$head getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match wire* [$driver getName]]} { return $head }
+    set head [$driver findITerm A]
+  }
+  return $head
+}
+
 # branch heads: each clock gate, and each buffer of the ungated tree that drives registers; a head's registers are
 # those on its own branch, down to the next gate
 proc branch_head {net} {
@@ -117,9 +133,9 @@ proc branch_head {net} {
     }
     if {$driver eq ""} { return "" }
     set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} { return [$driver findITerm CLK] }
+    if {[string match ICG* $master]} { return [chain_top [$driver findITerm CLK]] }
     if {![regexp {^(BUF|INV)} $master]} { return "" }
-    if {[tree_root $net] ne ""} { return [$driver findITerm A] }
+    if {[tree_root $net] ne ""} { return [chain_top [$driver findITerm A]] }
     set net [[$driver findITerm A] getNet]
     if {$net eq "NULL"} { return "" }
   }
