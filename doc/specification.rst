@@ -67,7 +67,11 @@ data held stable by the handshake.
 The clock tree is balanced at its branch heads after it is built. Each clock
 gate, and each buffer of the ungated tree that drives registers, is hung on
 the tree net whose arrival brings its registers to the clock's mean at SS, and
-a branch that is still early takes buffers at its head. The timing ECO
+a branch that is still early takes buffers at its head. A head behind a
+repeater that clock-net repair put on a long wire is moved at the repeater.
+At most one head moves onto a tree net in each pass of the balance, since a
+head's load slows the net that it joins. The SRAM clock buffers load the tree
+in turn, so late branches are balanced once more after them. The timing ECO
 balances the routed tree again with extracted parasitics. Clock buffers and
 gates that clock only registers more than 35 ps late take their SLVT twin, and
 those that clock only registers more than 35 ps early take their RVT twin. The
@@ -77,7 +81,10 @@ command crossings between them. Each scan chain ends on the clock leaf nearest
 the mean, since its last register drives ``scan_out``. Hold repair may use the
 library's delay cells (``HB1xp67`` to ``HB4xp67``), and the data ports are
 repaired to 10 ps of hold more than the rest, which flat timing at the top
-needs.
+needs. Before hold repair, every signal wire over 130 um takes repeaters,
+because global routing reads the capacitance of such a wire a fifth to a
+quarter low, and one driver on about 150 um then misses the slew limit once
+extracted.
 
 Resets
 ------
