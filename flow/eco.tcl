@@ -18,6 +18,15 @@ foreach corner {slow fast} {
 unset_path_exceptions -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 unset_path_exceptions -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
+# Paths from the input ports keep the tree stage's extra hold margin, since flat timing at the top loses 4 to 6 ps
+# against the block alone. Whole run 14's ECO, which aimed at 10 ps on the constraints' own budgets, left scan_in[1]
+# to a verifier register's scan input at 2.8 ps of hold at the top, against the port limit of 15 ps.
+set core_arrival [at_mean_arrival clk_core]
+set reg_arrival [at_mean_arrival clk_reg]
+set_input_delay {*}$core_arrival -min -10 [get_ports {key_valid key_data[*] key_handle[*]}]
+set_input_delay {*}$core_arrival -min -15 [get_ports {scan_in[*]}]
+set_input_delay {*}$reg_arrival -min -10 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set setup_target [expr {$::env(ECO_SETUP_TARGET_PS) * 1e-12}]
