@@ -30,7 +30,7 @@ edge, and that column's bump at 25 um above the south edge is VSS where the
 column is an odd one of the array. The flow's bump script derives each map
 from the frozen outline (``make bumps``), and ``make signoff`` fails when the
 drop at any map is over the limit. Drop at the power-virus power on the routed
-database of whole run 13, against 2.4%:
+database of whole run 14, against 2.4%:
 
 .. list-table::
    :header-rows: 1
@@ -104,7 +104,7 @@ database of whole run 13, against 2.4%:
      - 0
      - VDD at 0 um
      - shifted (rows at 0, 50 and 100 um)
-     - 1.25%
+     - 1.26%
      - 2.27%
 
 The slice's drop limit is the specification's, 3% of 0.7 V per rail at 1.25
@@ -115,8 +115,8 @@ at that slice.
 The drop in these checks starts at ideal sources on the M9 straps under each
 bump's pad.
 
-Each bump's current at 1.25 times the power-virus power (89.0 mW, from
-71.2 mW at TT in whole run 13), from the ir check's segment currents
+Each bump's current at 1.25 times the power-virus power (89.1 mW, from
+71.25 mW at TT in whole run 14), from the ir check's segment currents
 (``make bump-currents``):
 
 .. list-table::
@@ -127,16 +127,16 @@ Each bump's current at 1.25 times the power-virus power (89.0 mW, from
      - VDD bumps (mA)
      - VSS bumps (mA)
    * - nominal
-     - 8.3 at (25, 25), 15.8 at (25, 125), 14.8 at (75, 75), 18.2 at
-       (125, 25), 8.2 at (125, 125), 23.4 at (175, 75), 20.2 at (225, 25),
+     - 8.3 at (25, 25), 15.8 at (25, 125), 14.8 at (75, 75), 18.3 at
+       (125, 25), 8.1 at (125, 125), 23.4 at (175, 75), 20.2 at (225, 25),
        18.3 at (225, 125)
      - 14.9 at (25, 75), 14.3 at (75, 25), 15.6 at (75, 125), 17.4 at
        (125, 75), 23.6 at (175, 25), 15.1 at (175, 125), 26.4 at (225, 75)
    * - shifted
-     - 1.7 at (0, 0), 11.7 at (0, 100), 15.3 at (50, 50), 7.7 at (100, 0),
-       15.4 at (100, 100), 20.8 at (150, 50), 21.8 at (200, 0), 32.7 at
+     - 1.6 at (0, 0), 11.7 at (0, 100), 15.3 at (50, 50), 7.7 at (100, 0),
+       15.4 at (100, 100), 20.9 at (150, 50), 21.8 at (200, 0), 32.8 at
        (200, 100)
-     - 5.2 at (0, 50), 5.6 at (50, 0), 24.0 at (50, 100), 18.9 at (100, 50),
+     - 5.2 at (0, 50), 5.5 at (50, 0), 24.0 at (50, 100), 18.9 at (100, 50),
        11.7 at (150, 0), 21.5 at (150, 100), 40.3 at (200, 50)
 
 Each rail carries 127 mA in all at 1.25 times the power. A bump on the

@@ -404,8 +404,9 @@ stages (commit 0c903f5) took flat synthesis at five levels from 43,207 to
 36,806 cells, and the frozen RTL gives 36,792. Hold buffers, the clock tree
 and timing repair bring the routed block to 43,639 cells in release 1.1 (whole run
 10), and brought it to 48,971 in release 1.0 (whole run 8). With the 945 spare
-cells, whole run 11 has 45,137 and whole run 13 has 43,973. No logic is added
-to reach a size, so the block stays below the estimate.
+cells, whole run 11 has 45,137, whole run 13 has 43,973 and whole run 14 has
+44,922. No logic is added to reach a size, so the block stays below the
+estimate.
 
 Timing budget
 -------------

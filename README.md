@@ -12,52 +12,52 @@ metal-only change.
 
 ![Floorplan](runs/layout.png)
 
-The picture shows whole run 13's placed database (`make image`): the macros labelled by unit, the
-standard cells shaded by the unit that they belong to, and the spare clusters as black squares.
-Tree levels 1 to 4 sit as facing pairs on the north edge, level 5 and the rule banks on the south
-edge, the counter pairs in the east corners with the policer between them, the key pipe at the west
-pins and the result registers at the east pins. `runs/ir_map_vdd.png` and `runs/ir_map_vss.png`
-show the static drop at slice 5's bump map, the worst for VSS, at 1.25 times the power-virus power,
-red at the specification's 3% of 0.7 V.
+The picture shows the placed database of whole runs 13 and 14, which share it (`make image`): the
+macros labelled by unit, the standard cells shaded by the unit that they belong to, and the spare
+clusters as black squares. Tree levels 1 to 4 sit as facing pairs on the north edge, level 5 and the
+rule banks on the south edge, the counter pairs in the east corners with the policer between them,
+the key pipe at the west pins and the result registers at the east pins. `runs/ir_map_vdd.png` and
+`runs/ir_map_vss.png` show the static drop at slice 5's bump map, the worst for VSS, at 1.25 times
+the power-virus power, red at the specification's 3% of 0.7 V.
 
 ## Targets and results
 
 Release 1.0 is commit b8177e6 (whole run 8). Release 1.1 is commit c7503df: whole run 10 built a
 clean clone of f5e324f in one piece, and `signoff run signoff/numazu_fse.toml --release` passed at
 the release commit on the same database. Release 1.2, which adds spare cells, is not released: its
-build misses the limits that the status below lists. Whole run 13 is the database that main builds.
-Whole run 12's checkout (a clean clone of e5bbfc4 built through the timing ECO) was pulled to
-a5b6bd3, make rebuilt it from the placement repair on, since scan stitching and the tree stage's
-repair changed there, and `make signoff SIGNOFF_ARGS=--record` ran on the result. Limits that a
-release added apply from that release on. The last column names what fails when a limit is missed:
-sign-off (`signoff`), the testbench in sign-off's bench and gatesim checks, an own measurement of
-`make signoff` (`own`), the release bars on sign-off's figures (`bars`), the drop at the other bump
-maps (`ir-maps`), or nothing.
+build misses the limits that the status below lists. Whole run 14 is the database that main builds.
+A copy of whole run 13's checkout was pulled to dbf026a, and make rebuilt it from the tree stage on,
+since the tree stage's repair changed there. It was then pulled to 2dc8a86, which changes the timing
+ECO, and make rebuilt the ECO and what follows it. `make signoff SIGNOFF_ARGS=--record` ran on the
+result. Limits that a release added apply from that release on. The last column names what fails
+when a limit is missed: sign-off (`signoff`), the testbench in sign-off's bench and gatesim checks,
+an own measurement of `make signoff` (`own`), the release bars on sign-off's figures (`bars`), the
+drop at the other bump maps (`ir-maps`), or nothing.
 
-| Target | Limit | 1.0 | 1.1 | whole run 13 | Fails on a miss |
+| Target | Limit | 1.0 | 1.1 | whole run 14 | Fails on a miss |
 |---|---|---|---|---|---|
 | throughput | 1,060 M lookups/s | 1,060.4 M/s | 1,060.4 M/s | 1,060.4 M/s | signoff, testbench |
 | latency | at most 2L + 11 = 21 cycles | 19 cycles | 19 cycles | 19 cycles | signoff, testbench |
-| cells | about 48,000 (estimate); below 48,971 from 1.1 | 48,971 routed | 43,639 routed | 43,973 routed, 945 of them spares | own |
-| setup, func, SS / TT / FF | met; at least +10 ps at SS from 1.1 | +12.5 / +167.6 / +241.1 ps | +16.7 / +162.9 / +235.2 ps | +10.5 / +163.4 / +222.6 ps | signoff; bars |
-| setup, shift, SS | met | +4.54 ns | +4.66 ns | +3.21 ns (`scan_en` to a clock gate's test enable) | signoff |
-| hold, both modes, SS / TT / FF | met | +27.7 / +17.9 / +10.0 ps | +12.6 / +9.5 / +8.1 ps | +20.8 / +14.4 / +10.0 ps | signoff |
-| hold at FF on port paths, both modes | at least +15 ps from 1.1 | +10.2 ps | +16.6 ps from, +43.0 ps to the ports | +20.1 ps from, +41.1 ps to the ports | own |
-| slew, capacitance, fanout | met | met | met | **4 pins of one net over at SS** (324.0 ps against 320 ps) | signoff |
+| cells | about 48,000 (estimate); below 48,971 from 1.1 | 48,971 routed | 43,639 routed | 44,922 routed, 945 of them spares | own |
+| setup, func, SS / TT / FF | met; at least +10 ps at SS from 1.1 | +12.5 / +167.6 / +241.1 ps | +16.7 / +162.9 / +235.2 ps | +10.9 / +165.7 / +235.6 ps | signoff; bars |
+| setup, shift, SS | met | +4.54 ns | +4.66 ns | +3.20 ns (`scan_en` to a clock gate's test enable) | signoff |
+| hold, both modes, SS / TT / FF | met | +27.7 / +17.9 / +10.0 ps | +12.6 / +9.5 / +8.1 ps | +26.7 / +15.7 / +8.5 ps | signoff |
+| hold at FF on port paths, both modes | at least +15 ps from 1.1 | +10.2 ps | +16.6 ps from, +43.0 ps to the ports | **+9.4 ps from** (`scan_in[1]`), +42.7 ps to the ports | own |
+| slew, capacitance, fanout | met | met | met | **1 pin over at SS** (327.5 ps against 320 ps) | signoff |
 | a buffer at each switching port | met | met; `scan_en` held, not judged | met; `scan_en` held, not judged | met | signoff |
-| clock slew at TT | at most 60 ps | 35.2 ps | 36.5 ps | 35.9 ps | signoff |
-| port skew, `clk_core`, SS | within 47.15 ps of the mean | 41.8 ps | 30.5 ps | 46.8 ps | signoff |
+| clock slew at TT | at most 60 ps | 35.2 ps | 36.5 ps | 35.1 ps | signoff |
+| port skew, `clk_core`, SS | within 47.15 ps of the mean | 41.8 ps | 30.5 ps | 32.2 ps | signoff |
 | every register clocked, both modes | met | no own check | no own check | met (8,534 clock pins at placement) | own, CI |
-| `clk_core` skew over every register, SS | at most 70 ps from 1.1 | 114.8 ps | 67.1 ps | **83.7 ps** | own |
-| hold buffers | at most 4,200 from 1.1 | 8,380 | 3,198 | 2,920 | own |
-| the ECO's clock pass finds no register to fix | from 1.1 | 1 port register | not met: 23 groups | not met: 44 groups moved, 5 taken back | nothing; recorded only |
+| `clk_core` skew over every register, SS | at most 70 ps from 1.1 | 114.8 ps | 67.1 ps | 60.4 ps | own |
+| hold buffers | at most 4,200 from 1.1 | 8,380 | 3,198 | 3,598 | own |
+| the ECO's clock pass finds no register to fix | from 1.1 | 1 port register | not met: 23 groups | not met: chain 15's lockup latch at +37.4 ps, its swaps taken back | nothing; recorded only |
 | die | aspect 1.6, 32,500 to 32,535 um2 | 228.096 x 142.560 um | the same | the same | signoff |
-| utilization, placed / routed | 53% placed; at most 57.2% routed from 1.1 | 54.1% / 57.2% | 54.1% / 56.1% | 54.1% / 56.1% | CI (53 +- 1.5% at global placement); own |
+| utilization, placed / routed | 53% placed; at most 57.2% routed from 1.1 | 54.1% / 57.2% | 54.1% / 56.1% | 54.1% / 56.5% | CI (53 +- 1.5% at global placement); own |
 | SLVT share | at most 32% | 5.4% | 6.3% | 5.9% | own |
-| static drop, VDD / VSS | 2.4% at the workload's power, at every map | nominal 1.17 / 1.60%, shifted 1.25 / 2.27% | nominal 1.17 / 1.60%, shifted 1.26 / 2.27%, maps of the 230 um example at most 2.27% | nominal 1.17 / 1.60%, shifted 1.25 / 2.27%, slices 1 to 7 at most 2.14 / 2.36% | signoff; ir-maps |
+| static drop, VDD / VSS | 2.4% at the workload's power, at every map | nominal 1.17 / 1.60%, shifted 1.25 / 2.27% | nominal 1.17 / 1.60%, shifted 1.26 / 2.27%, maps of the 230 um example at most 2.27% | nominal 1.17 / 1.60%, shifted 1.26 / 2.27%, slices 1 to 7 at most 2.14 / 2.36% | signoff; ir-maps |
 | DRC, LVS | clean | clean | clean | clean | signoff |
-| power, power-virus workload, TT | at most 71.7 mW from 1.1 | 71.7 mW (clock 4.23 mW) | 71.3 mW (clock 4.16 mW) | 71.2 mW (clock 4.06 mW) | bars |
-| spare clusters | every point within 20 um of a whole cluster, at most 2% of the cell area | none | none | 63 clusters, 19.65 um at the worst point, 1.89% of 6,719 um2 | own |
+| power, power-virus workload, TT | at most 71.7 mW from 1.1 | 71.7 mW (clock 4.23 mW) | 71.3 mW (clock 4.16 mW) | 71.3 mW (clock 4.02 mW) | bars |
+| spare clusters | every point within 20 um of a whole cluster, at most 2% of the cell area | none | none | 63 clusters, 19.65 um at the worst point, 1.86% of 6,824 um2 | own |
 
 The sign-off of releases 1.0 and 1.1 did not include the corrected checks. Its drop could fail only
 at the nominal map, the shifted map ran beside it, and release 1.1's slice maps, typed from the
@@ -103,27 +103,24 @@ closed at every corner, the drop within its limit at both bump maps, and the han
 ## Status
 
 Release 1.1 (c7503df) is signed off and is the release to hand off. Main is not signed off. Whole
-run 13 gave SIGNOFF FAIL on `electrical` alone (28 checks passed; lock, frozen, antenna, levels and
-record not applicable), because the pending row for `port_buffers`, which now passes, had to go.
-With the row removed, `signoff run --only electrical` on the same database reads open. The release
-bars on sign-off's figures, the drop at all nine maps and every own measurement but the skew bar
-pass. `make signoff` stopped at that bar, and its remaining steps ran with the bar set above the
-figure (`runs/backend_scan_enable.rst`). Two items are open, each listed in `signoff/pending`:
+run 14 gave SIGNOFF OPEN on `electrical` alone (28 checks passed; lock, frozen, antenna, levels and
+record not applicable). The release bars on sign-off's figures, the drop at all nine maps and every
+own measurement but port hold pass (`runs/backend_tree_balance.rst`). Two items are open, each
+listed in `signoff/pending`:
 
-* slew at SS, both modes: four pins of `net7515` at 324.0 ps against 320 ps. Its single buffer
-  drives 153 um of wire, and global routing estimated its slew at 215 ps, so repair left it. The
-  driver is already SLVT, so the ECO's swaps cannot mend it.
-* `clk_core` skew over every register at SS (own), both modes: 83.7 ps against 70 ps. The tree
-  stage hung three clock gates on tree nets about 60 ps later than those of like gates.
+* slew at SS, both modes: `_44392_/A` at 327.5 ps against 320 ps. A placement repair buffer drives
+  five loads beside it and this one 122 um away, and the tree stage's 130 um repeater length did
+  not reach the net. The driver is already SLVT, so the ECO's swaps cannot mend it.
+* hold at FF from `scan_in[1]` to a verifier register's scan input (own), both modes: +9.4 ps
+  against +15 ps. The timing ECO's hold rounds found no cell on the path left to swap.
 
-Setup at SS in func (+10.5 ps against the bar of +10 ps) and the port skew at SS (46.8 ps against
-47.15 ps) are met by less than 1 ps. The spare targets are met. Weaknesses found and listed: the
-testbench cannot see a regression of the guard against a held command running twice after a
-register reset (`tests/README.rst`); one control mutant in `fse_egress` survives; the short-tick
-clamp in `fse_policers` is duplicated; the timing models take input setup and hold at zero input
-slew; the target that the ECO's clock pass finds no register to fix is open after three attempts
-(`runs/backend_clock_trace.rst`); the drop at slice 5's map is 2.36% against 2.4% on VSS, 2.96% of
-0.7 V at 1.25 times the power.
+Setup at SS in func (+10.9 ps against the bar of +10 ps) is met by less than 1 ps. The spare targets
+are met. Weaknesses found and listed: the testbench cannot see a regression of the guard against a
+held command running twice after a register reset (`tests/README.rst`); one control mutant in
+`fse_egress` survives; the short-tick clamp in `fse_policers` is duplicated; the timing models take
+input setup and hold at zero input slew; the target that the ECO's clock pass finds no register to
+fix is open after three attempts (`runs/backend_clock_trace.rst`); the drop at slice 5's map is
+2.36% against 2.4% on VSS, 2.96% of 0.7 V at 1.25 times the power.
 
 ## Use
 
@@ -141,15 +138,16 @@ measurements with their planted defects, the hand-off views and their checks, th
 at the nominal bump map (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), the release bars on its
 figures (`release-bars`), and the power and drop checks at the shifted map and the maps of slices 1
 to 7 (`ir-maps`, two at a time). It fails when any of them fails. Whole run 11 took 109 minutes to
-the own measurements. In whole run 13 the flow from the placement repair to the ECO took 135 minutes
-(detailed routing 91), and the own measurements, views, sign-off and maps about 60 more. Other
-targets: the flow's stages (`synth`, `floorplan`, `place`, `scan`, `cts`, `grt`, `route`, `gds`,
-`eco`), `views`, `views-check`, `views-bad`, `check-place`, `check-place-bad`, `check-floorplan`,
-`own-bad`, `port-hold`, `clock-trace`, `flush`, `xcheck`, `worst-paths`, `image`, `ir-map`,
-`ir-map-rails`, `bumps` (every map's power sources, from the floorplan) and `bump-currents`. Three
-targets show a gate failing on a planted input and are not part of `make signoff`: `ir-bad` (the
-drop gate at three maps with a scratch limits copy at 1.0%), `bars-bad` (the release bars on a
-copied report) and `check-place-bad` (in CI). The hand-off views go to `build/numazu_fse/views`.
+the own measurements. In whole run 14 the flow from the tree stage to the routed database took 88
+minutes (detailed routing 67), and the ECO, own measurements, views, sign-off and maps about 60
+more. Other targets: the flow's stages (`synth`, `floorplan`, `place`, `scan`, `cts`, `grt`,
+`route`, `gds`, `eco`), `views`, `views-check`, `views-bad`, `check-place`, `check-place-bad`,
+`check-floorplan`, `own-bad`, `port-hold`, `clock-trace`, `flush`, `xcheck`, `worst-paths`, `image`,
+`ir-map`, `ir-map-rails`, `bumps` (every map's power sources, from the floorplan) and
+`bump-currents`. Three targets show a gate failing on a planted input and are not part of
+`make signoff`: `ir-bad` (the drop gate at three maps with a scratch limits copy at 1.0%), `bars-bad` (the
+release bars on a copied report) and `check-place-bad` (in CI). The hand-off views go to
+`build/numazu_fse/views`.
 
 | Folder | Contents |
 |---|---|
@@ -161,4 +159,4 @@ copied report) and `check-place-bad` (in CI). The hand-off views go to `build/nu
 | `signoff/` | the signoff configuration and the locked limits |
 | `doc/` | specification, interface, review table, integration notes |
 | `runs/` | run table, run records, pictures and the sign-off record |
-| `views/` | the abstract and the timing models of whole run 13, which sign-off compares with the ones `make views` builds (sign-off's rebuilt check passed on whole run 13) |
+| `views/` | the abstract and the timing models of whole run 14, which sign-off compares with the ones `make views` builds (sign-off's rebuilt check passed on whole run 14) |
