@@ -200,6 +200,11 @@ Still open
   placement estimates) and took setup from +24.2 to -10.6 ps there, against 230 repeaters and
   +25.2 ps at 130 um.
 * port hold at FF, ``scan_in[1]`` to ``u_verifier.g_select[1].word_q[195]$_DFF_P_/SI`` at +9.4 ps
-  against +15 ps (own). Why the path lost its tree-stage margin after routing was not traced.
+  against +15 ps (own). An OpenSTA report at FF on the final database (one corner, extracted
+  parasitics) puts the register's clock at 262.2 ps, 24 ps after the mean of 238.3 ps, behind a
+  leaf buffer of the verifier's word-B branch that sees 96.5 ps of slew at its input. The data path
+  is the scan input's buffer and two repeaters (``wire9432``, ``wire9431``), all RVT already, so the
+  ECO had no cell to swap. Whether the repeaters, which repair put on this wire, took the margin that
+  whole run 13 had was not traced.
 
 Both are listed in ``signoff/pending``.
