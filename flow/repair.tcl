@@ -576,7 +576,8 @@ repair_design -max_wire_length 130 -slew_margin $::env(SLEW_MARGIN) -cap_margin 
 unset_case_analysis [get_ports scan_en]
 
 # Every data port is repaired to 10 ps of hold beyond the margin, since flat timing at the top loses 4 to 6 ps
-# against the block alone. The minimum delays move by that much in this session only.
+# against the block alone. The minimum delays move by that much here, and the SDC written for the later stages
+# keeps them, so global routing repairs against them too.
 set core_arrival [at_mean_arrival clk_core]
 set reg_arrival [at_mean_arrival clk_reg]
 set_input_delay {*}$core_arrival -min -10 [get_ports {key_valid key_data[*] key_handle[*]}]
