@@ -1,7 +1,9 @@
-# Timing ECO on the routed database: clock buffers that clock only late registers, and cells on the worst setup
+# Timing ECO on the routed database. Clock buffers that clock only late registers, and cells on the worst setup
 # paths, take their SLVT twin; clock buffers that clock only early registers, and cells on the worst hold paths,
-# their RVT twin. A twin has the same outline and pins, so no wire changes and no cell moves. A swap that would
-# bring the other check under its target is taken back.
+# their RVT twin. A twin has the same outline and pins, so no wire changes and no cell moves. A swap that would bring
+# the other check under its target is taken back. What the swaps leave is repaired with new cells: a repeater for a
+# pin over the slew limit and hold buffers for an input-port path under the hold target. The design is then routed
+# again with every other cell in place, and the swaps run once more on the new parasitics.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_IN)
@@ -133,6 +135,30 @@ proc swap_rounds {delay scene target flavor with_registers other_delay other_sce
   utl::info FLW 981 "$delay: $swapped cells swapped to $flavor, $taken_back taken back"
 }
 
+# pins over the slew limit, by name
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report \n] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} { lappend pins $name }
+  }
+  return $pins
+}
+
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list $x $y]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
 # setup first, so that the clock swaps below are judged against a met setup
 swap_rounds max slow $setup_target SL 0 min fast $hold_target
 
@@ -262,31 +288,133 @@ swap_rounds min fast $hold_target R 1 max slow $setup_target
 eco_report "after the ECO"
 
 # pins over the slew limit: the driver of each one's net takes its SLVT twin, which drives the same wire faster
-for {set round 1} {$round <= 3 && [sta::max_slew_violation_count] > 0} {incr round} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set report [sta::redirect_string_end]
-  set drivers {}
-  foreach line [split $report \n] {
-    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
-    set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    foreach driver [[$iterm getNet] getITerms] {
-      if {[$driver isOutputSignal]} { dict set drivers [[$driver getInst] getName] [$driver getInst] }
+proc slew_rounds {} {
+  for {set round 1} {$round <= 3 && [sta::max_slew_violation_count] > 0} {incr round} {
+    set drivers {}
+    foreach name [slew_violators] {
+      set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal]} { dict set drivers [[$driver getInst] getName] [$driver getInst] }
+      }
+    }
+    set count 0
+    dict for {name inst} $drivers {
+      set twin [vt_twin [$inst getMaster] SL]
+      if {$twin eq ""} continue
+      $inst swapMaster $twin
+      incr count
+    }
+    eco_report "slew round $round, $count drivers to SL"
+    if {!$count} {
+      utl::warn FLW 995 "[sta::max_slew_violation_count] pins over the slew limit with no driver left to swap"
+      break
     }
   }
-  set count 0
-  dict for {name inst} $drivers {
-    set twin [vt_twin [$inst getMaster] SL]
-    if {$twin eq ""} continue
-    $inst swapMaster $twin
-    incr count
+}
+slew_rounds
+
+# Wire repair. A repeater halfway between the driver and the slow pin takes every load nearer to that pin than to
+# the driver. A hold buffer goes in front of the capture pin of each input-port path under the hold target, since
+# these paths hold only the port buffer and long-wire repeaters, which are RVT already. Only the new cells are
+# placed: every other cell is held FIRM meanwhile.
+set slew_pins [slew_violators]
+set hold_pins [lmap path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -scenes fast \
+  -group_path_count 1000 -endpoint_path_count 1 -slack_max [sta::time_sta_ui $hold_target]] {
+  get_full_name [$path_end pin]
+}]
+utl::info FLW 970 [format "wire repair: %d pins over the slew limit, %d port paths under the hold target" \
+  [llength $slew_pins] [llength $hold_pins]]
+
+if {[llength $slew_pins] || [llength $hold_pins]} {
+  set dbu [$block getDbUnitsPerMicron]
+  remove_fillers
+  global_route -start_incremental
+
+  set new_cells {}
+  foreach name $slew_pins {
+    set pin [sta::sta_to_db_pin [sta::find_pin $name]]
+    if {$pin eq "NULL" || ![$pin isInputSignal]} {
+      utl::warn FLW 971 "$name: over the slew limit at a driver, left to the driver swaps"
+      continue
+    }
+    set net [$pin getNet]
+    set driver [net_driver $net]
+    if {$driver eq "" || [llength [$net getBTerms]]} {
+      utl::warn FLW 972 "$name: no cell drives its net, no repeater"
+      continue
+    }
+    lassign [pin_location $driver] driver_x driver_y
+    lassign [pin_location $pin] pin_x pin_y
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [pin_location $iterm] x y
+      if {abs($x - $pin_x) + abs($y - $pin_y) < abs($x - $driver_x) + abs($y - $driver_y)} {
+        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    set location [list [expr {($driver_x + $pin_x) / 2.0 / $dbu}] [expr {($driver_y + $pin_y) / 2.0 / $dbu}]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads -location $location -buffer_name repeater_eco
+    set repeater [[net_driver [$pin getNet]] getInst]
+    lappend new_cells $repeater
+    utl::info FLW 973 "$name: [$repeater getName] drives [llength $loads] loads from ([join $location {, }]) um"
   }
-  eco_report "slew round $round, $count drivers to SL"
-  if {!$count} {
-    utl::warn FLW 995 "[sta::max_slew_violation_count] pins over the slew limit with no driver left to swap"
-    break
+
+  # BUFx2, the smallest buffer outside the dont-use list, gives about 5 ps at the fast corner, so a path may take
+  # several
+  foreach name $hold_pins {
+    set pin [sta::sta_to_db_pin [sta::find_pin $name]]
+    lassign [pin_location $pin] x y
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    for {set count 1} {$count <= 4} {incr count} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $name] -location $location -buffer_name hold_eco
+      set buffer [[net_driver [$pin getNet]] getInst]
+      lappend new_cells $buffer
+      set hold [slack_at $buffer min fast]
+      if {$hold >= $hold_target} break
+    }
+    utl::info FLW 974 [format "%s: %d hold buffers, hold %.1f ps at the fast corner, setup %.1f ps at the slow one" \
+      $name [expr {min($count, 4)}] [expr {$hold * 1e12}] [expr {[slack_at $buffer max slow] * 1e12}]]
   }
+
+  set held {}
+  set new_names [lmap inst $new_cells { $inst getName }]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [$inst getName] in $new_names} continue
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+  global_route -end_incremental -resistance_aware
+  filler_placement $::env(FILL_CELLS)
+
+  # every net is routed again on its global route, which only the new nets change
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  set violations [detailed_route_num_drvs]
+  if {$violations > 0} {
+    utl::error FLW 975 "$violations routing violations after the wire repair"
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file join [file dirname $::env(ECO_OUT)] eco_route.spef]
+  write_spef $spef
+  file delete $::env(DESIGN_NAME).totCap
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  $block destroyParasitics [$block getNets]
+  eco_report "after the wire repair"
+
+  # the new wires move every path a little, so the swaps are judged again on the new parasitics
+  swap_rounds max slow $setup_target SL 0 min fast $hold_target
+  swap_rounds min fast $hold_target R 1 max slow $setup_target
+  slew_rounds
 }
 
 set still [find_timing_paths -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -slack_max 0]

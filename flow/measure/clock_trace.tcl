@@ -11,7 +11,7 @@ source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(MEASURE_SDC)
 set_propagated_clock [all_clocks]
-if {[info exists ::env(MEASURE_SPEF)] && [file exists $::env(MEASURE_SPEF)]} {
+if {[info exists ::env(MEASURE_SPEF)]} {
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(MEASURE_SPEF)
   }

@@ -13,7 +13,7 @@ read_sdc $::env(MEASURE_SDC)
 set mode [file rootname [file tail $::env(MEASURE_SDC)]]
 set_propagated_clock [all_clocks]
 
-if {[info exists ::env(MEASURE_SPEF)] && [file exists $::env(MEASURE_SPEF)]} {
+if {[info exists ::env(MEASURE_SPEF)]} {
   foreach corner {slow typical fast} {
     read_spef -corner $corner $::env(MEASURE_SPEF)
   }

@@ -9,7 +9,7 @@ foreach sdc $::env(MEASURE_SDC) {
   read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
-if {[info exists ::env(MEASURE_SPEF)] && [file exists $::env(MEASURE_SPEF)]} {
+if {[info exists ::env(MEASURE_SPEF)]} {
   read_spef $::env(MEASURE_SPEF)
 } else {
   estimate_parasitics -placement
