@@ -84,7 +84,11 @@ repaired to 10 ps of hold more than the rest, which flat timing at the top
 needs. Before hold repair, every signal wire over 130 um takes repeaters,
 because global routing reads the capacitance of such a wire a fifth to a
 quarter low, and one driver on about 150 um then misses the slew limit once
-extracted.
+extracted. A pin that is still over the slew limit after the timing ECO's
+swaps takes a ``BUFx4`` repeater halfway from its driver, and an input-port
+path still under the ECO's hold target takes ``BUFx2`` hold buffers at its
+capture pin. Only the new cells are placed, and the design is then routed
+again.
 
 Resets
 ------

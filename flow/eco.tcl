@@ -391,7 +391,10 @@ if {[llength $slew_pins] || [llength $hold_pins]} {
   global_route -end_incremental -resistance_aware
   filler_placement $::env(FILL_CELLS)
 
-  # every net is routed again on its global route, which only the new nets change
+  # Every net is routed again on its global route, which only the new nets change. Pin access runs first, as at
+  # global routing, because a cell that took its twin has lost its access points: the first try of this repair
+  # stopped in the second routing pass on a swapped register's SE pin (DRT-1231).
+  pin_access
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
   set violations [detailed_route_num_drvs]
