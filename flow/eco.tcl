@@ -391,10 +391,13 @@ if {[llength $slew_pins] || [llength $hold_pins]} {
   global_route -end_incremental -resistance_aware
   filler_placement $::env(FILL_CELLS)
 
-  # Every net is routed again on its global route, which only the new nets change. Pin access runs first, as at
-  # global routing, because a cell that took its twin has lost its access points: the first try of this repair
-  # stopped in the second routing pass on a swapped register's SE pin (DRT-1231).
-  pin_access
+  # Every net is routed again from its global route, as at the route stage; only the new nets' global routes are new.
+  # With the old wires kept as a start, the first try of this repair stopped in the second routing pass on a
+  # register's SE pin with no access point (DRT-1231), far from the new cells.
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+  }
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
   set violations [detailed_route_num_drvs]
