@@ -120,7 +120,8 @@ final: $(RESULTS)/6_final.odb
 
 gds: $(RESULTS)/6_final.gds
 
-# timing ECO on the routed database (flow/eco.tcl): SLVT swaps in place, then the final report and stream-out
+# timing ECO on the routed database: swaps, wire repair and a second detailed route (flow/eco.tcl), the swaps after
+# that route (flow/eco_apply.tcl), then the final report and stream-out
 ECO_RESULTS := $(BUILD)/results/asap7/$(DESIGN)/eco
 ORFS_ECO = $(ORFS) FLOW_VARIANT=eco
 ECO_SETUP_TARGET_PS := 10
@@ -129,12 +130,15 @@ ECO_HOLD_TARGET_PS := 10
 # each port register within sign-off's 5% of the period (47 ps)
 ECO_SKEW_TARGET_PS := 35
 
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl flow/sdc/func_scan.sdc
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl flow/eco_apply.tcl flow/sdc/func_scan.sdc
 	mkdir -p $(ECO_RESULTS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco ECO_IN=$(abspath $<) \
-	  ECO_SPEF=$(abspath $(RESULTS))/6_final.spef ECO_OUT=$(abspath $@) \
+	  ECO_SPEF=$(abspath $(RESULTS))/6_final.spef ECO_OUT=$(abspath $(ECO_RESULTS))/6_1_eco.odb \
+	  ECO_SWAPS=$(abspath $(ECO_RESULTS))/swaps.txt \
 	  ECO_SETUP_TARGET_PS=$(ECO_SETUP_TARGET_PS) ECO_HOLD_TARGET_PS=$(ECO_HOLD_TARGET_PS) \
 	  ECO_SKEW_TARGET_PS=$(ECO_SKEW_TARGET_PS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=eco_apply \
+	  ECO_IN=$(abspath $(ECO_RESULTS))/6_1_eco.odb ECO_SWAPS=$(abspath $(ECO_RESULTS))/swaps.txt ECO_OUT=$(abspath $@)
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(call CHECK_SPARES,$@,eco_6_1_fill)

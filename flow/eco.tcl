@@ -11,6 +11,24 @@ source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 read_sdc [file join [file dirname $::env(FLOW_SDC)] func_scan.sdc]
+
+# Reference register of the ports' hold margin, picked as the port-hold measurement picks it in its one-corner run:
+# the register nearest the mean at the fast corner, before parasitics are read. at_mean_arrival ranks over both
+# corners here, and in whole run 15 its pick put the ports' data 8 to 12 ps later at FF than the measurement's.
+proc fast_reference {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set ranked {}
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name fast]} continue
+    set offset [expr {abs([dict get $rising $name fast] - [dict get $means fast])}]
+    lappend ranked [list $offset [sta::get_full_name $pin] $pin]
+  }
+  return [list -clock $name -reference_pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]]
+}
+set core_reference [fast_reference clk_core]
+set reg_reference [fast_reference clk_reg]
+
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF)
@@ -20,14 +38,10 @@ foreach corner {slow fast} {
 unset_path_exceptions -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 unset_path_exceptions -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
-# Paths from the input ports keep the tree stage's extra hold margin, since flat timing at the top loses 4 to 6 ps
-# against the block alone. Whole run 14's ECO, which aimed at 10 ps on the constraints' own budgets, left scan_in[1]
-# to a verifier register's scan input at 2.8 ps of hold at the top, against the port limit of 15 ps.
-set core_arrival [at_mean_arrival clk_core]
-set reg_arrival [at_mean_arrival clk_reg]
-set_input_delay {*}$core_arrival -min -10 [get_ports {key_valid key_data[*] key_handle[*]}]
-set_input_delay {*}$core_arrival -min -15 [get_ports {scan_in[*]}]
-set_input_delay {*}$reg_arrival -min -10 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+# Paths from the data inputs are repaired 8 ps past the hold target: the port-hold limit of 15 ps less the target
+# of 10 ps, and 3 ps for the second detailed route, which changes every wire.
+set_input_delay {*}$core_reference -min -8 [get_ports {key_valid key_data[*] key_handle[*] scan_in[*]}]
+set_input_delay {*}$reg_reference -min -8 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -406,6 +420,15 @@ if {[llength $slew_pins] || [llength $hold_pins]} {
   }
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
+  # Extraction drops detailed routing's patches from the database in memory, so the routed database is written
+  # here, and the swaps that follow go to a list that flow/eco_apply.tcl makes on it. Whole run 15 wrote the
+  # database after extraction, and sign-off's routing check found thousands of spacing errors at the patches.
+  write_db $::env(ECO_OUT)
+  set routed_masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set routed_masters [$inst getName] [[$inst getMaster] getName]
+  }
+
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef [file join [file dirname $::env(ECO_OUT)] eco_route.spef]
@@ -433,4 +456,14 @@ if {[llength $still] > 0} {
   report_checks -path_delay min -scenes fast -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout}
   utl::warn FLW 985 "[llength $still] or more hold endpoints still fail at the fast corner"
 }
-write_db $::env(ECO_OUT)
+set swaps [open $::env(ECO_SWAPS) w]
+if {[info exists routed_masters]} {
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict get $routed_masters [$inst getName]] ne $master} { puts $swaps [list [$inst getName] $master] }
+  }
+} else {
+  write_db $::env(ECO_OUT)
+}
+close $swaps
+
