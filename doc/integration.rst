@@ -30,7 +30,7 @@ edge, and that column's bump at 25 um above the south edge is VSS where the
 column is an odd one of the array. The flow's bump script derives each map
 from the frozen outline (``make bumps``), and ``make signoff`` fails when the
 drop at any map is over the limit. Drop at the power-virus power on the routed
-database of whole run 14, against 2.4%:
+database of whole run 16, against 2.4%:
 
 .. list-table::
    :header-rows: 1

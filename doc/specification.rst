@@ -88,7 +88,9 @@ extracted. A pin that is still over the slew limit after the timing ECO's
 swaps takes a ``BUFx4`` repeater halfway from its driver, and an input-port
 path still under the ECO's hold target takes ``BUFx2`` hold buffers at its
 capture pin. Only the new cells are placed, and the design is then routed
-again.
+again. The ECO repairs the data inputs to 8 ps of hold past its target of
+10 ps, measured from the register that the port-hold measurement takes as the
+mean clock arrival at FF.
 
 Resets
 ------
@@ -408,8 +410,8 @@ stages (commit 0c903f5) took flat synthesis at five levels from 43,207 to
 36,806 cells, and the frozen RTL gives 36,792. Hold buffers, the clock tree
 and timing repair bring the routed block to 43,639 cells in release 1.1 (whole run
 10), and brought it to 48,971 in release 1.0 (whole run 8). With the 945 spare
-cells, whole run 11 has 45,137, whole run 13 has 43,973 and whole run 14 has
-44,922. No logic is added to reach a size, so the block stays below the
+cells, whole run 11 has 45,137, whole run 13 has 43,973, whole run 14 has
+44,922 and whole run 16 has 44,927. No logic is added to reach a size, so the block stays below the
 estimate.
 
 Timing budget

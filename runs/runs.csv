@@ -33,3 +33,4 @@ backend_spares,e2c1b7b,5,6_final (whole run 11; clean clone; SIGNOFF FAIL on one
 backend_signoff_gates,59a0b2a,5,6_final (whole run 12; clean clone of e5bbfc4 through the ECO and pulled to 59a0b2a; drop at nine maps pass; SIGNOFF FAIL on two slew items and port_buffers at scan_en; port hold 13.2 ps both modes),14.7,0,10.0,0,0,6908,56.7,backend_signoff_gates.rst
 backend_scan_enable,a5b6bd3,5,6_final (whole run 13; whole run 12 checkout pulled to a5b6bd3 and rebuilt from the placement repair; port_buffers and port hold pass; SIGNOFF FAIL on two slew items at 4 pins of one net; skew 83.7 ps over the 70 ps bar),10.5,0,10.0,0,0,6719,56.1,backend_scan_enable.rst
 backend_tree_balance,2dc8a86,5,6_final (whole run 14; whole run 13 checkout pulled to dbf026a and rebuilt from the tree stage and to 2dc8a86 from the ECO; skew 60.4 ps and port skew 32.2 ps pass; SIGNOFF OPEN on two slew items at 1 pin; port hold 9.4 ps),10.9,0,8.5,0,0,6824,56.5,backend_tree_balance.rst
+backend_eco_wires,ea8e281,5,6_final (whole run 16; whole run 14 checkout pulled to ea8e281 and rebuilt from the ECO with wire repair and a second detailed route; SIGNOFF PASS after the stale pending rows were removed; port hold 18.1 ps; whole run 15 at 96671d8 failed routing and DRC and LVS on patches that extraction dropped),10.9,0,9.4,0,0,6825,56.5,backend_eco_wires.rst

@@ -12,7 +12,7 @@ metal-only change.
 
 ![Floorplan](runs/layout.png)
 
-The picture shows the placed database of whole runs 13 and 14, which share it (`make image`): the
+The picture shows the placed database of whole runs 13 to 16, which share it (`make image`): the
 macros labelled by unit, the standard cells shaded by the unit that they belong to, and the spare
 clusters as black squares. Tree levels 1 to 4 sit as facing pairs on the north edge, level 5 and the
 rule banks on the south edge, the counter pairs in the east corners with the policer between them,
@@ -24,36 +24,36 @@ the power-virus power, red at the specification's 3% of 0.7 V.
 
 Release 1.0 is commit b8177e6 (whole run 8). Release 1.1 is commit c7503df: whole run 10 built a
 clean clone of f5e324f in one piece, and `signoff run signoff/numazu_fse.toml --release` passed at
-the release commit on the same database. Release 1.2, which adds spare cells, is not released: its
-build misses the limits that the status below lists. Whole run 14 is the database that main builds.
-A copy of whole run 13's checkout was pulled to dbf026a, and make rebuilt it from the tree stage on,
-since the tree stage's repair changed there. It was then pulled to 2dc8a86, which changes the timing
-ECO, and make rebuilt the ECO and what follows it. `make signoff SIGNOFF_ARGS=--record` ran on the
-result. Limits that a release added apply from that release on. The last column names what fails
+the release commit on the same database. Release 1.2, which adds spare cells, has not been released.
+Whole run 16 is the database that main builds. Whole run 14 rebuilt whole run 13's checkout from the
+tree stage on at dbf026a (`runs/backend_tree_balance.rst`). A copy of that checkout was pulled to
+ea8e281, which adds a wire repair and a second detailed route to the timing ECO, and make rebuilt the
+ECO and what follows it (`runs/backend_eco_wires.rst`). `make signoff SIGNOFF_ARGS=--record` ran on
+the result. Limits that a release added apply from that release on. The last column names what fails
 when a limit is missed: sign-off (`signoff`), the testbench in sign-off's bench and gatesim checks,
 an own measurement of `make signoff` (`own`), the release bars on sign-off's figures (`bars`), the
 drop at the other bump maps (`ir-maps`), or nothing.
 
-| Target | Limit | 1.0 | 1.1 | whole run 14 | Fails on a miss |
+| Target | Limit | 1.0 | 1.1 | whole run 16 | Fails on a miss |
 |---|---|---|---|---|---|
 | throughput | 1,060 M lookups/s | 1,060.4 M/s | 1,060.4 M/s | 1,060.4 M/s | signoff, testbench |
 | latency | at most 2L + 11 = 21 cycles | 19 cycles | 19 cycles | 19 cycles | signoff, testbench |
-| cells | about 48,000 (estimate); below 48,971 from 1.1 | 48,971 routed | 43,639 routed | 44,922 routed, 945 of them spares | own |
-| setup, func, SS / TT / FF | met; at least +10 ps at SS from 1.1 | +12.5 / +167.6 / +241.1 ps | +16.7 / +162.9 / +235.2 ps | +10.9 / +165.7 / +235.6 ps | signoff; bars |
-| setup, shift, SS | met | +4.54 ns | +4.66 ns | +3.20 ns (`scan_en` to a clock gate's test enable) | signoff |
-| hold, both modes, SS / TT / FF | met | +27.7 / +17.9 / +10.0 ps | +12.6 / +9.5 / +8.1 ps | +26.7 / +15.7 / +8.5 ps | signoff |
-| hold at FF on port paths, both modes | at least +15 ps from 1.1 | +10.2 ps | +16.6 ps from, +43.0 ps to the ports | **+9.4 ps from** (`scan_in[1]`), +42.7 ps to the ports | own |
-| slew, capacitance, fanout | met | met | met | **1 pin over at SS** (327.5 ps against 320 ps) | signoff |
+| cells | about 48,000 (estimate); below 48,971 from 1.1 | 48,971 routed | 43,639 routed | 44,927 routed, 945 of them spares | own |
+| setup, func, SS / TT / FF | met; at least +10 ps at SS from 1.1 | +12.5 / +167.6 / +241.1 ps | +16.7 / +162.9 / +235.2 ps | +10.9 / +165.1 / +235.4 ps | signoff; bars |
+| setup, shift, SS | met | +4.54 ns | +4.66 ns | +3.19 ns (`scan_en` to a clock gate's test enable) | signoff |
+| hold, both modes, SS / TT / FF | met | +27.7 / +17.9 / +10.0 ps | +12.6 / +9.5 / +8.1 ps | +26.4 / +16.1 / +9.4 ps | signoff |
+| hold at FF on port paths, both modes | at least +15 ps from 1.1 | +10.2 ps | +16.6 ps from, +43.0 ps to the ports | +18.1 ps from (`key_data[273]`), +43.1 ps to the ports | own |
+| slew, capacitance, fanout | met | met | met | met | signoff |
 | a buffer at each switching port | met | met; `scan_en` held, not judged | met; `scan_en` held, not judged | met | signoff |
-| clock slew at TT | at most 60 ps | 35.2 ps | 36.5 ps | 35.1 ps | signoff |
-| port skew, `clk_core`, SS | within 47.15 ps of the mean | 41.8 ps | 30.5 ps | 32.2 ps | signoff |
+| clock slew at TT | at most 60 ps | 35.2 ps | 36.5 ps | 35.3 ps | signoff |
+| port skew, `clk_core`, SS | within 47.15 ps of the mean | 41.8 ps | 30.5 ps | 33.7 ps | signoff |
 | every register clocked, both modes | met | no own check | no own check | met (8,534 clock pins at placement) | own, CI |
-| `clk_core` skew over every register, SS | at most 70 ps from 1.1 | 114.8 ps | 67.1 ps | 60.4 ps | own |
-| hold buffers | at most 4,200 from 1.1 | 8,380 | 3,198 | 3,598 | own |
+| `clk_core` skew over every register, SS | at most 70 ps from 1.1 | 114.8 ps | 67.1 ps | 57.8 ps | own |
+| hold buffers | at most 4,200 from 1.1 | 8,380 | 3,198 | 3,602 | own |
 | the ECO's clock pass finds no register to fix | from 1.1 | 1 port register | not met: 23 groups | not met: chain 15's lockup latch at +37.4 ps, its swaps taken back | nothing; recorded only |
 | die | aspect 1.6, 32,500 to 32,535 um2 | 228.096 x 142.560 um | the same | the same | signoff |
 | utilization, placed / routed | 53% placed; at most 57.2% routed from 1.1 | 54.1% / 57.2% | 54.1% / 56.1% | 54.1% / 56.5% | CI (53 +- 1.5% at global placement); own |
-| SLVT share | at most 32% | 5.4% | 6.3% | 5.9% | own |
+| SLVT share | at most 32% | 5.4% | 6.3% | 6.0% | own |
 | static drop, VDD / VSS | 2.4% at the workload's power, at every map | nominal 1.17 / 1.60%, shifted 1.25 / 2.27% | nominal 1.17 / 1.60%, shifted 1.26 / 2.27%, maps of the 230 um example at most 2.27% | nominal 1.17 / 1.60%, shifted 1.26 / 2.27%, slices 1 to 7 at most 2.14 / 2.36% | signoff; ir-maps |
 | DRC, LVS | clean | clean | clean | clean | signoff |
 | power, power-virus workload, TT | at most 71.7 mW from 1.1 | 71.7 mW (clock 4.23 mW) | 71.3 mW (clock 4.16 mW) | 71.3 mW (clock 4.02 mW) | bars |
@@ -102,17 +102,13 @@ closed at every corner, the drop within its limit at both bump maps, and the han
 
 ## Status
 
-Release 1.1 (c7503df) is signed off and is the release to hand off. Main is not signed off. Whole
-run 14 gave SIGNOFF OPEN on `electrical` alone (28 checks passed; lock, frozen, antenna, levels and
-record not applicable). The release bars on sign-off's figures, the drop at all nine maps and every
-own measurement but port hold pass (`runs/backend_tree_balance.rst`). Two items are open, each
-listed in `signoff/pending`:
-
-* slew at SS, both modes: `_44392_/A` at 327.5 ps against 320 ps. A placement repair buffer drives
-  five loads beside it and this one 122 um away, and the tree stage's 130 um repeater length did
-  not reach the net. The driver is already SLVT, so the ECO's swaps cannot mend it.
-* hold at FF from `scan_in[1]` to a verifier register's scan input (own), both modes: +9.4 ps
-  against +15 ps. The timing ECO's hold rounds found no cell on the path left to swap.
+Release 1.1 (c7503df) is signed off and is the release to hand off. Whole run 16, the database that
+main builds, gave SIGNOFF PASS (30 checks passed; lock, frozen, antenna and levels not applicable)
+in `signoff run signoff/numazu_fse.toml` after the pending rows that it no longer failed were taken
+out of `signoff/pending`, which is now empty. The run of `make signoff` before that read the same
+verdict but for those two stale rows, and there the release bars, the drop at all nine maps and
+every own measurement passed (`runs/backend_eco_wires.rst`). `make signoff` was not run again from
+a clean checkout after the rows were removed.
 
 Setup at SS in func (+10.9 ps against the bar of +10 ps) is met by less than 1 ps. The spare targets
 are met. Weaknesses found and listed: the testbench cannot see a regression of the guard against a
@@ -120,7 +116,8 @@ held command running twice after a register reset (`tests/README.rst`); one cont
 `fse_egress` survives; the short-tick clamp in `fse_policers` is duplicated; the timing models take
 input setup and hold at zero input slew; the target that the ECO's clock pass finds no register to
 fix is open after three attempts (`runs/backend_clock_trace.rst`); the drop at slice 5's map is
-2.36% against 2.4% on VSS, 2.96% of 0.7 V at 1.25 times the power.
+2.36% against 2.4% on VSS, 2.96% of 0.7 V at 1.25 times the power; the timing ECO's second
+detailed route takes 67 minutes, because every net is routed again.
 
 ## Use
 
@@ -139,8 +136,8 @@ at the nominal bump map (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), the
 figures (`release-bars`), and the power and drop checks at the shifted map and the maps of slices 1
 to 7 (`ir-maps`, two at a time). It fails when any of them fails. Whole run 11 took 109 minutes to
 the own measurements. In whole run 14 the flow from the tree stage to the routed database took 88
-minutes (detailed routing 67), and the ECO, own measurements, views, sign-off and maps about 60
-more. Other targets: the flow's stages (`synth`, `floorplan`, `place`, `scan`, `cts`, `grt`,
+minutes (detailed routing 67). In whole run 16 the timing ECO with its second detailed route took
+75 minutes, and the own measurements, views, sign-off and maps about 45 more. Other targets: the flow's stages (`synth`, `floorplan`, `place`, `scan`, `cts`, `grt`,
 `route`, `gds`, `eco`), `views`, `views-check`, `views-bad`, `check-place`, `check-place-bad`,
 `check-floorplan`, `own-bad`, `port-hold`, `clock-trace`, `flush`, `xcheck`, `worst-paths`, `image`,
 `ir-map`, `ir-map-rails`, `bumps` (every map's power sources, from the floorplan) and
@@ -159,4 +156,4 @@ release bars on a copied report) and `check-place-bad` (in CI). The hand-off vie
 | `signoff/` | the signoff configuration and the locked limits |
 | `doc/` | specification, interface, review table, integration notes |
 | `runs/` | run table, run records, pictures and the sign-off record |
-| `views/` | the abstract and the timing models of whole run 14, which sign-off compares with the ones `make views` builds (sign-off's rebuilt check passed on whole run 14) |
+| `views/` | the abstract and the timing models of whole run 16, which sign-off compares with the ones `make views` builds (sign-off's rebuilt check passed on whole run 16) |
